@@ -7,15 +7,24 @@ export CLOCK_LATENCY_TARGET   = 2.5
 export ROUTE_SETUP_MISS_LIMIT = 0.2
 export ROUTE_HOLD_MISS_LIMIT  = 0.05
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
-BACK_SETTINGS := SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT RCX_RULES
+
+# ROUTED ECO SETTINGS
+# An SRAM input that misses hold by more than this gets a delay cell ahead of the resizer's repair
+export SRAM_DELAY_CELL_NS     = 0.3
+export ECO_HOLD_MARGIN        = 0.05
+# A round routes again in detail, about ten minutes here
+export ECO_ROUNDS             = 2
+BACK_SETTINGS := SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT RCX_RULES \
+                 SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
 BACK_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS)'
+BACK_COMMON := $(TCL_COMMON) flow/scripts/parasitics.tcl
 
 PLACED_DB ?= $(FLOW_BUILD)/place.odb
 FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift cts clock-tree route finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift cts clock-tree route eco finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -42,13 +51,13 @@ scan-shift: stitch
 cts: stitch
 	INPUT_DB=$(FLOW_BUILD)/stitch.odb STAGE_DB=$(FLOW_BUILD)/cts.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/cts.stamp --log $(FLOW_BUILD)/cts.log \
-	  --inputs $(FLOW_BUILD)/stitch.odb flow/scripts/cts.tcl $(TCL_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/stitch.odb flow/scripts/cts.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/cts.odb -- $(OPENROAD) flow/scripts/cts.tcl
 
 # The stitched database has no tree yet, so the check must fail on it
 clock-tree: cts
 	$(BACK_STAGE) $(FLOW_BUILD)/clock_tree.stamp --log $(FLOW_BUILD)/clock_tree.log \
-	  --inputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stitch.odb scripts/clock_tree_check.tcl $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stitch.odb scripts/clock_tree_check.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/clock_tree_cts.log -- sh -c '\
 	  CHECK_DB=$(FLOW_BUILD)/cts.odb $(OPENROAD) scripts/clock_tree_check.tcl > $(FLOW_BUILD)/clock_tree_cts.log 2>&1; \
 	  status=$$?; cat $(FLOW_BUILD)/clock_tree_cts.log; test $$status -eq 0 && \
@@ -60,15 +69,25 @@ route: cts
 	  CONGESTION_REPORT=$(FLOW_BUILD)/route_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/route_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/route_antennas.rpt \
 	  $(BACK_STAGE) $(FLOW_BUILD)/route.stamp --log $(FLOW_BUILD)/route.log \
-	  --inputs $(FLOW_BUILD)/cts.odb flow/scripts/route.tcl $(TCL_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/cts.odb flow/scripts/route.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/route.odb -- $(OPENROAD) flow/scripts/route.tcl
 
+# ROUTED ECO
+# Slew, setup and hold mended on the routed database with extracted parasitics, then routed again
+eco: route
+	INPUT_DB=$(FLOW_BUILD)/route.odb STAGE_DB=$(FLOW_BUILD)/eco.odb CONGESTION_REPORT=$(FLOW_BUILD)/eco_congestion.rpt \
+	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/eco_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/eco_antennas.rpt \
+	  $(BACK_STAGE) $(FLOW_BUILD)/eco.stamp --log $(FLOW_BUILD)/eco.log \
+	  --inputs $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --outputs $(FLOW_BUILD)/eco.odb -- $(OPENROAD) flow/scripts/eco.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: route
-	INPUT_DB=$(FLOW_BUILD)/route.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: eco
+	INPUT_DB=$(FLOW_BUILD)/eco.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/route.odb flow/scripts/finish.tcl $(TCL_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/eco.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
+	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl
 
 # The technology file names its LEFs from the DEF's folder, so it is written there
@@ -86,10 +105,11 @@ gds: finish
 
 views: finish
 	for corner in slow fast typ; do \
-	  VIEW_CORNER=$$corner INPUT_DB=$(FINAL)/ufa.odb VIEW_SDC=$(FINAL)/ufa_func.sdc VIEW_SPEF=$(FINAL)/ufa.spef \
+	  spef=$(FINAL)/ufa_$$corner.spef; test $$corner = typ && spef=$(FINAL)/ufa.spef; \
+	  VIEW_CORNER=$$corner INPUT_DB=$(FINAL)/ufa.odb VIEW_SDC=$(FINAL)/ufa_func.sdc VIEW_SPEF=$$spef \
 	  VIEW_LIBERTY=$(FINAL)/ufa_$$corner.lib TYP_LIB_FILES="$(TYP_LIB_FILES)" \
 	  $(BACK_STAGE) $(FLOW_BUILD)/view_$$corner.stamp --log $(FLOW_BUILD)/view_$$corner.log \
-	    --inputs $(FINAL)/ufa.odb $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef flow/scripts/timing_view.tcl \
+	    --inputs $(FINAL)/ufa.odb $(FINAL)/ufa_func.sdc $$spef flow/scripts/timing_view.tcl \
 	    --outputs $(FINAL)/ufa_$$corner.lib -- $(OPENROAD) flow/scripts/timing_view.tcl || exit 1; \
 	done
 	cp $(CONSTRAINTS) $(FINAL)/

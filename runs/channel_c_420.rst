@@ -76,3 +76,14 @@ the hold ECO on the routed database. Fill, stream-out, the hand-off views and
 the sign-off run were not reached. Sign-off timing, with one corner in each
 session, has not run on this database, so the figures above are the
 project's own report with both corners loaded in one session.
+
+Correction
+----------
+
+The extracted figures above are void. ``extract_parasitics`` alone left the
+timer without wire parasitics on most nets; with the extraction written to
+SPEF and read back, as every project script now does, the same database
+reads setup -2.575 ns and hold -0.299 ns (slow) and -0.278 ns (fast), equal
+to sign-off's (run ``first_signoff``). The skew figure of 0.674 ns
+"extracted" is void for the same reason: extracted and read back, the
+tree's sinks span 2.158 to 3.370 ns (1.211 ns).

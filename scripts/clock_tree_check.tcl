@@ -8,7 +8,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
+apply_layer_rc {}
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -21,10 +22,10 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    puts "parasitics: extracted"
+    extract_corners [file rootname $::env(CHECK_DB)]_clock_check.spef {}
+    puts "parasitics: extracted, slow corner"
 } else {
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    apply_clock_wire_rc {}
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
 }

@@ -79,7 +79,9 @@ def main():
 
     # BUILD
     (work / "power_top.sv").write_text(WRAPPER.replace("BENCH", bench["top"]))
-    sources = [str(Path(f).resolve()) for f in bench["files"]] + [str(Path(args.netlist).resolve()), str(cells),
+    # The bench imports the RTL's packages, which the netlist does not carry
+    packages = [str(Path(f).resolve()) for f in design["files"] if f.endswith("_pkg.sv")]
+    sources = packages + [str(Path(f).resolve()) for f in bench["files"]] + [str(Path(args.netlist).resolve()), str(cells),
                                                                    str(work / "clock_gate.v")]
     sources += [str(m) for m in macros] + [str(work / "power_top.sv")]
     includes = [f"-I{Path(d).resolve()}" for d in bench.get("inc", [])]

@@ -36,3 +36,45 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["sch_grant_start"]
+reason = "the grant's start symbol is for the modulator's timing; the specification has the block ignore it"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_cdc.request_reg", "reg_cdc.acknowledge_reg"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_sync.stage[*]_reg"]
+modes = ["func"]
+reason = "core reset pin: asserted asynchronously, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset_sync.stage[*]_reg"]
+modes = ["func"]
+reason = "ring reset pin: asserted asynchronously, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_sync.stage[1]_reg", "ring_reset_sync.stage[1]_reg"]
+modes = ["func"]
+reason = "each domain's synchronized reset is seen in the other through a two-flop synchronizer, so an access caught by a reset completes whole or not at all"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_address[*]_reg", "reg_cdc.reg_write_data[*]_reg", "reg_cdc.reg_write_reg"]
+reason = "address, write data and opcode are held still while the request is high; the core side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cdc_read_data[*]_reg"]
+to = ["ring_node.collect_data[*]_reg"]
+reason = "read data is held still while the acknowledge is high; the ring node loads it only on the synchronized acknowledge"

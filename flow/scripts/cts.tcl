@@ -1,7 +1,8 @@
 source $::env(FLOW_SCRIPTS)/libraries.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
+apply_layer_rc {slow fast}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
@@ -71,7 +72,7 @@ puts "SRAM clock pins: [llength $sram_clocks]"
 # Leaves of at most 6 sinks stay under the cells' fanout limit of 8 and leave room for added flops.
 # Clock wires are estimated on Metal4 and Metal5, where the router is told to keep them.
 report_stage placed
-set_wire_rc -clock -layers {Metal4 Metal5}
+apply_clock_wire_rc {slow fast}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 -repair_clock_nets

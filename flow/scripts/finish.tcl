@@ -2,7 +2,8 @@ source $::env(FLOW_SCRIPTS)/libraries.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
+apply_layer_rc {slow fast}
 
 # FILL
 # Plain fill only, because the kit's decap cells break M1.b next to routed wires
@@ -24,5 +25,5 @@ write_abstract_lef -bloat_occupied_layers $final/ufa.lef
 write_sdc -no_timestamp $final/ufa_func.sdc
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/ufa.spef
+# ufa.spef is nominal; ufa_slow.spef and ufa_fast.spef carry the corners' capacitance scale
+extract_corners $final/ufa.spef {slow fast}

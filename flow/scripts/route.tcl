@@ -2,7 +2,8 @@ source $::env(FLOW_SCRIPTS)/libraries.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
+apply_layer_rc {slow fast}
 set_propagated_clock [all_clocks]
 
 proc slack_ns {scene min_max} {
@@ -23,7 +24,7 @@ proc report_stage {label} {
 # Clock nets stay on Metal4 and Metal5, as the tree was built for. On every layer they changed the overflow little
 # (4,944 edges against 5,254) and moved fast-corner hold to -1.27 ns.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layers {Metal4 Metal5}
+apply_clock_wire_rc {slow fast}
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
