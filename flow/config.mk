@@ -44,6 +44,8 @@ export WEST_STRIP_WIDTH   = 150
 export SOUTH_PINS_WEST    = 100
 export SOUTH_PINS_EAST    = 50
 export CENTRE_BAND_WIDTH  = 480
+# Open rows between rt0 and rtdesc, under rtdesc's pins
+export DESCRIPTOR_STRIP_HEIGHT = 80
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 

@@ -69,12 +69,26 @@ proc net_signatures {} {
     return $result
 }
 
+# The router cannot read back its own wires that start on a macro or port pin with a zero extension
+# (DRT-1010, non-orthogonal wire), so nets on those pins are routed again too
+proc pin_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc reroute_changed {before} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net] && ![pin_net $net]} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

@@ -156,6 +156,27 @@ place_sram $profile_inst $profile_x $core_y0 MX
 # Rows are cut around every macro, so no cell sits within the halo
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The SRAMs block Metal1 to Metal4, so no signal crosses one upright. Behind a macro's back, where no pin faces,
+# cells would talk to the rest only round the macro's end: nets of 1.3 mm for 0.3 mm and clock leaves of
+# 0.34 pF were seen there (run channel_c_420). Those bands get placement blockages. Between rt0 and rtdesc a
+# strip under rtdesc's pins stays open for its pin logic.
+proc block_band {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$x1 <= $x0 || $y1 <= $y0} return
+    odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    puts [format "Placement blockage %.0f %.0f %.0f %.0f" $x0 $y0 $x1 $y1]
+}
+set rt1_y [expr {$channel_c_y0 - $rt_height}]
+set rt0_top [expr {$channel_c_y1 + $rt_height}]
+set descriptor_y [expr {$core_y1 - [height_of $descriptor_inst]}]
+set descriptor_strip [expr {$descriptor_y - $::env(DESCRIPTOR_STRIP_HEIGHT)}]
+block_band $rt_x $core_y0 $core_x1 [expr {$rt1_y - $halo}]
+block_band $rt_x [expr {$rt0_top + $halo}] $core_x1 $descriptor_strip
+block_band [expr {$rt_x + [width_of $descriptor_inst] + $halo}] $descriptor_strip $core_x1 $core_y1
+block_band $fb_x [expr {$top + $halo}] [expr {$fb_x + $fb_width}] $core_y1
+block_band $fb_x $core_y0 [expr {$fb_x + $fb_width}] [expr {$fb3_y - $halo}]
+
 # PINS
 proc ports_matching {pattern} {
     set names {}

@@ -41,12 +41,14 @@ foreach bterm [$block getBTerms] {
         insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name "input_port_buffer_$port_buffers" \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     } else {
-        # An output buffer drives the port alone, so that loads inside keep their own wire
+        # An output buffer drives the port alone, so that loads inside keep their own wire. The inner net gives up
+        # the port's name, which the written netlist would otherwise read as the port itself.
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "output_port_buffer_$port_buffers"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block "output_port_net_$port_buffers"]
         $bterm disconnect
+        $net rename "output_port_driver_$port_buffers"
+        set port_net [odb::dbNet_create $block $name]
         $bterm connect $port_net
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $port_net
