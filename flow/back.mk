@@ -10,14 +10,17 @@ export ROUTE_HOLD_MISS_LIMIT  = 0.05
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ROUTED ECO SETTINGS
+# Sinks within this much of the earliest clock sink leave 80 ps of the 0.6 ns skew limit for the ECO's own wires
+export CLOCK_SKEW_BUDGET      = 0.52
 # An SRAM input that misses hold by more than this gets a delay cell ahead of the resizer's repair
 export SRAM_DELAY_CELL_NS     = 0.3
 export ECO_HOLD_MARGIN        = 0.05
 # Each round routes the whole block again in detail, about half an hour at eight threads
-export ECO_ROUNDS             = 1
-BACK_SETTINGS := SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT RCX_RULES \
-                 SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
+export ECO_ROUNDS             = 2
+BACK_SETTINGS := SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT RCX_RULES
+ECO_SETTINGS := CLOCK_SKEW_BUDGET SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
 BACK_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS)'
+ECO_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS)'
 BACK_COMMON := $(TCL_COMMON) flow/scripts/parasitics.tcl
 
 PLACED_DB ?= $(FLOW_BUILD)/place.odb
@@ -78,7 +81,7 @@ route: cts
 eco: route
 	INPUT_DB=$(FLOW_BUILD)/route.odb STAGE_DB=$(FLOW_BUILD)/eco.odb CONGESTION_REPORT=$(FLOW_BUILD)/eco_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/eco_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/eco_antennas.rpt \
-	  $(BACK_STAGE) $(FLOW_BUILD)/eco.stamp --log $(FLOW_BUILD)/eco.log \
+	  $(ECO_STAGE) $(FLOW_BUILD)/eco.stamp --log $(FLOW_BUILD)/eco.log \
 	  --inputs $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/eco.odb -- $(OPENROAD) flow/scripts/eco.tcl
 

@@ -42,7 +42,7 @@ export CHANNEL_C_HEIGHT   = 420
 export WEST_STRIP_WIDTH   = 150
 # South pin span each side of core_clk: ring pins west, reset and test pins east
 export SOUTH_PINS_WEST    = 100
-export SOUTH_PINS_EAST    = 50
+export SOUTH_PINS_EAST    = 55
 export CENTRE_BAND_WIDTH  = 480
 # Open rows between rt0 and rtdesc, under rtdesc's pins
 export DESCRIPTOR_STRIP_HEIGHT = 80

@@ -32,6 +32,10 @@ global-route overflow           0              0
 
 With the blockages the global route before repair halved its total
 negative slack, so fewer long nets are left, but repair ended 0.414 ns
-short, over the stage's gate of 0.2 ns, and detailed routing was not
-started. The trial stays out of the committed floorplan; run
-``fitted_rc`` went on to detailed routing.
+short, over the stage's gate of 0.2 ns then, and detailed routing was not
+started. Run ``fitted_rc`` went on to detailed routing without them, and
+its sign-off timing showed why they are needed: 124 clock pins at 544 ps of
+slew at typical, on leaves whose flops lie below ``rt1`` (164 of the
+``packer.u_fetch.item_entries`` flops sat in that band). The blockages are
+part of the floorplan from run ``second_pass`` on, with the gate at 0.5 ns
+now that a routed ECO stage follows.

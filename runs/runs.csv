@@ -29,3 +29,9 @@ channel_c_420,ea5d10f,place,0.06,0.00,-0.68,,,,"channel C 420 um"
 channel_c_420,ea5d10f,cts,0.010,0.00,0.030,,,,"237 SRAM delay cells, 342 hold buffers; insertion 2.647 ns, skew 0.731 ns (estimates)"
 channel_c_420,ea5d10f,global route,-0.105,-0.67,0.021,0,,,"after repair on global-route parasitics; detailed routing started"
 channel_c_420,ea5d10f,detailed route,1.215,0.00,-0.791,0,0,,"router violations 0, antenna violations 0 after 2 rounds; extracted, both corners in one session; 238 hold misses at slow, -0.334 ns at fast"
+first_signoff,18d5565,sign-off,-2.575,-537.3,-0.299,0,0,974270,"route of channel_c_420 without ECO; whole sign-off in both modes, 30 min; 23 checks pass, 7 fail; hold -0.278 ns at fast; cell area from the run"
+fitted_rc,5ba15de,cts,-0.516,-1.17,-0.019,,,,"fitted layer capacitance, 254 port buffers; 233 SRAM delay cells; register latency 1.956 to 2.491 ns (estimate)"
+fitted_rc,5ba15de,global route,-0.141,-1.23,0.011,0,,,"after repair; -3.564 ns and TNS -1108.9 ns before"
+fitted_rc,5ba15de,sign-off timing,-0.416,-9.39,-0.065,0,0,,"partial sign-off, stopped; 124 clock pins over 150 ps at typical; output ports read as loops (netlist naming)"
+fitted_rc,5ba15de,routed ECO probe,-0.183,-1.34,0.030,,0,,"one round on the fitted_rc route: repair, all signal wires removed, detailed route to 0 violations; skew 1.364 ns"
+back_band_blockages,5ba15de,global route,-0.414,-3.59,-0.030,0,,,"placement blockages behind the SRAMs; -2.315 ns and TNS -550.2 ns before repair; stopped at the 0.2 ns gate"

@@ -46,52 +46,16 @@ proc extract {} {
     extract_corners [file rootname $::env(STAGE_DB)].spef {slow fast}
 }
 
-# CHANGED NETS
-# A net is routed again when its pins changed or one of its cells moved
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-proc net_signatures {} {
-    set result [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set result [$net getName] [net_signature $net]
-    }
-    return $result
-}
-
-# The router cannot read back its own wires that start on a macro or port pin with a zero extension
-# (DRT-1010, non-orthogonal wire), so nets on those pins are routed again too
-proc pin_net {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc reroute_changed {before} {
+# ROUTING AGAIN
+# A detailed route over existing wires routes every net from its guide again and reads the old wires as
+# obstacles: 582,891 violations in its first pass here, against 17,380 from bare guides. Incremental global
+# routing stops with GRT-0703 once a clock buffer is removed. So every signal wire is removed, and the whole
+# block is routed again, globally and in detail.
+proc remove_signal_wires {} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net] && ![pin_net $net]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
         incr count
     }
     return $count
@@ -144,6 +108,89 @@ proc report_tree {label} {
     return $sinks
 }
 
+proc upstream_delay_buffer {term} {
+    while {1} {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            return ""
+        }
+        set inst [[$net getFirstOutput] getInst]
+        if {[string match delaybuf_* [$inst getName]]} {
+            return $inst
+        }
+        set term [$inst findITerm A]
+        if {$term eq "NULL"} {
+            set term [$inst findITerm CLK]
+        }
+        if {$term eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+# Earliest clock pin below a buffer, through buffers and gates
+proc earliest_below {inst} {
+    set nets [list [[$inst findITerm X] getNet]]
+    set earliest 1e9
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || $master eq "sg13g2_slgcp_1"} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                set earliest [expr {min($earliest, [arrival "[$load getName]/[[$iterm getMTerm] getName]"])}]
+            }
+        }
+    }
+    return $earliest
+}
+
+# CLOCK SKEW
+# Padding is taken off above the branch of the latest registers until every sink lies within the skew budget of
+# the earliest sink, while no register below a removed buffer falls under the earliest register
+proc trim_clock_padding {} {
+    set sinks [clock_sinks]
+    set ceiling [expr {[lindex $sinks 0 1] + $::env(CLOCK_SKEW_BUDGET)}]
+    set floor 1e9
+    foreach entry $sinks {
+        if {![[[[sta::sta_to_db_pin [get_pins [lindex $entry 0]]] getInst] getMaster] isBlock]} {
+            set floor [expr {min($floor, [lindex $entry 1])}]
+        }
+    }
+    puts [format "Skew trim: ceiling %.3f ns, register floor %.3f ns" $ceiling $floor]
+    set removed 0
+    while {1} {
+        set candidates {}
+        foreach entry [lreverse [clock_sinks]] {
+            if {[lindex $entry 1] <= $ceiling} break
+            set buffer [upstream_delay_buffer [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]]
+            if {$buffer ne "" && [lsearch -exact $candidates $buffer] < 0} {
+                lappend candidates $buffer
+            }
+        }
+        set names {}
+        foreach buffer $candidates {
+            set step [expr {[arrival "[$buffer getName]/X"] - [arrival "[$buffer getName]/A"]}]
+            if {[earliest_below $buffer] - $step >= $floor} {
+                lappend names [$buffer getName]
+            }
+        }
+        # remove_buffers with no name strips every buffer, the tree included
+        if {[llength $names] == 0} break
+        remove_buffers {*}$names
+        incr removed [llength $names]
+    }
+    puts "Clock delay buffers removed: $removed"
+}
+
 # SRAM INPUT DELAY CELLS
 # A delay cell ahead of each SRAM input that misses hold by more than one cell's worth of the resizer's repair
 proc sram_delay_cells {round} {
@@ -179,8 +226,11 @@ report_tree routed
 set round 0
 while {$round < $::env(ECO_ROUNDS)} {
     incr round
-    set before [net_signatures]
-    global_route -start_incremental
+    puts "Signal wires removed: [remove_signal_wires]"
+    if {$round == 1} {
+        trim_clock_padding
+        report_tree trimmed
+    }
     repair_design
     repair_timing -setup -repair_tns 100
     report_stage "setup_$round"
@@ -188,8 +238,8 @@ while {$round < $::env(ECO_ROUNDS)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     report_stage "hold_$round"
     place_new_cells
-    puts "Nets routed again: [reroute_changed $before]"
-    global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
+    pin_access
+    global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT)
     detailed_route -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
     set antenna_rounds 0
     while {[check_antennas -report_file $::env(ANTENNA_REPORT)] > 0 && $antenna_rounds < 3} {
