@@ -95,7 +95,8 @@ Clocks
 
 ``core_clk`` (115 MHz) enters at the centre of the south edge. Inside the
 block its insertion delay is at most 2.7 ns and its skew at most 0.6 ns over
-every sink at the slow corner. The MAC and the modulator must build their own
+every sink at the slow corner (targets; the present layout misses both, as
+the README says). The MAC and the modulator must build their own
 trees to the same 2.7 ns, from the point that drives the block's ``core_clk``
 pin, so that their port flops and the block's port flops see the same edge.
 The external delays of ``interface.rst`` (3.5 ns MAC, 4.3 ns scheduler, 3.9 ns
@@ -197,11 +198,13 @@ The Makefile builds every view from a clean checkout with ``make handoff``, for
    * - LEF
      - Outline, pins, TopMetal1 supply pins and routing obstructions
    * - Liberty
-     - Timing model of the block's ports at the slow and fast corners in
-       ``func``
+     - Timing model of the block's ports at the slow, fast and typical
+       corners in ``func``, each written in a session of its own
    * - Netlist
      - Verilog netlist of the final layout, scan chains stitched
    * - SPEF
-     - Parasitics extracted from the final layout
+     - Parasitics extracted from the final layout: ``ufa.spef`` at nominal,
+       ``ufa_slow.spef`` and ``ufa_fast.spef`` with the capacitance at 1.12
+       and 0.88 times nominal, as sign-off extracts the corners
    * - SDC
      - Constraints for ``func`` and ``shift``, arranged by clock and interface

@@ -1227,6 +1227,34 @@ The macros obstruct Metal1 to Metal4, and signals cross them only on Metal5.
 The west-east buses (ingress to channels A and B, banks to the packer, packer
 to channel C) follow the data flow through the channels.
 
+Since Metal5 runs across only, no signal crosses a macro upright. Cells in
+the bands behind a macro's back, where no pin faces, reach the rest only
+round the macro's end: in the first routed layout a net of two loads 280 um
+apart was routed 1,334 um, and clock leaves to flops below ``rt1`` reached
+0.34 pF (run records ``first_signoff`` and ``fitted_rc``). Those bands get
+placement blockages: below ``rt1``, between ``rt0`` and ``rtdesc`` except an
+80 um strip under ``rtdesc``'s pins, east of ``rtdesc``, above ``fb0`` and
+below ``fb3``.
+
+Outline at RTL freeze
+---------------------
+
+The first synthesis of the frozen RTL with registers kept apart (49,213
+cells, 7,240 flops) sized the core at 44%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Die
+     - 2,215.20 x 1,712.34 um
+   * - Core
+     - 2,195.04 x 1,689.66 um (3,708,871 um2), 10.08 um and 11.34 um margins
+   * - Rows
+     - 447 rows of 4,573 sites
+
 Pins
 ----
 

@@ -248,6 +248,9 @@ while {$round < $::env(ECO_ROUNDS)} {
         incr antenna_rounds
     }
     puts "Antenna rounds after ECO round $round: $antenna_rounds"
+
+    # Written before extraction, which drops the router's patches
+    write_db $::env(STAGE_DB)
     estimate_parasitics -placement
     extract
     report_stage "eco_$round"
@@ -256,7 +259,6 @@ while {$round < $::env(ECO_ROUNDS)} {
 }
 
 # RESULT
-write_db $::env(STAGE_DB)
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

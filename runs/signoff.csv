@@ -1,0 +1,23 @@
+name,figure,value
+ufa,bench_burst_stall_cycles,0
+ufa,bench_cycles,28018
+ufa,bench_grant_first_word_cycles,9
+ufa,bench_grant_latency_cycles,10
+ufa,bench_idle_end_ns,237914
+ufa,bench_idle_start_ns,235401
+ufa,bench_load_end_ns,235053
+ufa,bench_load_start_ns,176442
+ufa,bench_window_fragments,64
+ufa,cell_area_um2,999854
+ufa,core_area_um2,3.70887e+06
+ufa,die_area_um2,3.79318e+06
+ufa,excepted_endpoints,4902
+ufa,exceptions,16
+ufa,hold_slack_ns,-0.050977
+ufa,max_delays_ns,8.695
+ufa,period_ns,8.695
+ufa,power_mw,17.547
+ufa,setup_slack_ns,-0.87338
+ufa,synth_cells,49205
+ufa,timed_endpoints,34491
+ufa,wire_length_um,3.60699e+06
