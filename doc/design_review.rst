@@ -130,9 +130,12 @@ commit 9020315.
      - Post-CTS min-delay report at slow and fast corners with 5% OCV
        through every macro input, with the delay-cell count measured there
        and given in the run record
-     - open: met at the clock tree on placement parasitics (237 delay
-       cells, run ``channel_c_420``), missed after routing and extraction
-       (-0.334 ns at the fast corner on a frame-buffer ``A_DIN``)
+     - passed at sign-off on the routed layout: 221 delay cells after the
+       tree, none added by the routed ECO, and no SRAM input among the five
+       hold misses at the fast corner, which are flop inputs (worst
+       ``queue_writer.frame_words[6]``, -0.051 ns; run ``second_pass``).
+       The -0.334 ns of run ``channel_c_420`` came from an extraction that
+       the timer had not read
    * - R11
      - 300 subcarriers at code 9 and 212 at code 5 load 3,760 bits (470
        bytes). ``floor(bits/64)`` sends 58 words and leaves 6 bytes of every

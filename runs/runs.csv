@@ -35,3 +35,9 @@ fitted_rc,5ba15de,global route,-0.141,-1.23,0.011,0,,,"after repair; -3.564 ns a
 fitted_rc,5ba15de,sign-off timing,-0.416,-9.39,-0.065,0,0,,"partial sign-off, stopped; 124 clock pins over 150 ps at typical; output ports read as loops (netlist naming)"
 fitted_rc,5ba15de,routed ECO probe,-0.183,-1.34,0.030,,0,,"one round on the fitted_rc route: repair, all signal wires removed, detailed route to 0 violations; skew 1.364 ns"
 back_band_blockages,5ba15de,global route,-0.414,-3.59,-0.030,0,,,"placement blockages behind the SRAMs; -2.315 ns and TNS -550.2 ns before repair; stopped at the 0.2 ns gate"
+second_pass,eea9905,place,-0.301,-1.17,0.277,,,1834735,"registers kept apart (49,213 cells, 7,240 flops), placement blockages behind the SRAMs, 255 port buffers; 49% utilization"
+second_pass,eea9905,cts,-0.013,-0.02,0.029,,,,"221 SRAM delay cells; register latency 2.269 to 2.709 ns (estimate)"
+second_pass,eea9905,global route,-0.387,-4.89,0.026,0,,,"after repair; -1.364 ns and TNS -96.9 ns before"
+second_pass,eea9905,detailed route,-0.613,-14.16,-0.243,0,0,,"extracted and read back; hold -0.156 ns at fast; clock sinks 2.201 to 5.258 ns behind clock gate _83201_"
+second_pass,eea9905,routed ECO,-0.873,-9.54,-0.051,,,,"two rounds, each a whole-block reroute; 0 router violations, but minimum-area patches lost to extraction"
+second_pass,eea9905,sign-off,-0.873,-10.23,-0.051,0,19324,999854,"whole run, both modes, 32 min: 24 checks pass; slack, clocks, electrical, routing, drc fail; DRC 61,546 markers"

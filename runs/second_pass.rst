@@ -96,3 +96,87 @@ whole block again and the new routes move the figures back: the ECO closes
 less than half of the setup miss and none of the hold miss. Clock padding
 trim took 8 buffers off and left the worst sink where it was, since its
 delay is in the gate's wire, not in padding.
+
+After the ECO the flow filled the layout, wrote the database, DEF, netlist,
+abstract LEF, SDC and SPEF, and streamed out the GDS (``make gds``).
+
+Sign-off
+--------
+
+The whole sign-off, both modes and every check group, on this layout::
+
+    signoff run signoff/ufa.toml -j 8 --record      (signoff 1.6d, 32 min 15 s)
+    SIGNOFF FAIL ufa (not signed off): 24 passed; failed: routing, drc, slack, clocks, electrical
+
+============ ====== ==========================================================
+check        result what it said
+============ ====== ==========================================================
+lock, design pass
+size         pass   49,205 cells counted by the command
+structure    pass   ``sch_grant_start`` listed as unread
+bench        pass   16 items
+coverage     pass
+mutants      pass   the same three survivors
+gatesim      pass   24 items, synthesized and final netlists
+equiv        pass
+rtl          pass   every register paired, now that synthesis merges none
+crossings    pass   8 items, every crossing under a listed scheme
+placement    pass
+macros, grid pass
+antenna      pass
+routing      fail   15,748 Metal2, 2,623 Metal3, 946 Metal4 minimum-area and
+                    7 Metal2 spacing markers; "no wire has a patch"
+power        pass   17.55 mW
+ir           pass
+drc          fail   M2.d 49,072, M3.d 9,275, M4.d 3,196 minimum area; M2.b 3
+lvs          pass
+corners,     pass
+parasitics
+slack        fail   setup -0.873 ns at slow (41 endpoints, TNS -10.23 ns),
+                    ``packer.rt_replay_sequence[2]`` to
+                    ``packer.decision_sequence[6]``; hold -0.051 ns at fast (5
+                    endpoints, worst ``queue_writer.frame_words[6]``), both
+                    modes
+clocks       fail   clock-pin slew 344 ps at typical on 14 pins (limit 150),
+                    worst ``fb2.a_address[7]_reg/CLK``; port skew passes
+electrical   fail   slew on 27 pins at slow (worst 3.33 ns), capacitance on 19
+                    (worst 503 fF on ``hold25825``)
+sdc,         pass
+constrained,
+exceptions
+goals        pass   burst stall 0, grant latency 10 cycles
+record       n/a    22 figures written to runs/signoff.csv
+============ ====== ==========================================================
+
+The routing and DRC markers come from the ECO stage: it extracted before it
+wrote its database, and extraction drops the router's patches (the command
+says so). The stage now writes first; it has not run since. The timing,
+clock and electrical failures follow from the clock gate above and from the
+ECO's whole-block reroute. Every failure stands in signoff/pending.
+
+Project checks
+--------------
+
+Each on the final layout of this run, with its bad input, which must fail:
+
+============================ ============================================ ===============
+check                        result                                       bad input
+============================ ============================================ ===============
+clock tree                   FAIL: 7,092 sinks, 2.200 to 5.389 ns;        not run: the
+(``clock_tree_check.tcl``)   insertion 5.389 ns (2.7), skew 3.189 ns      check fails on
+                             (0.6), latest ``fb1.a_write_data[21]``       this layout
+idle power                   PASS: idle 2.99 mW, load 53.0 mW, 5.6%       windows swapped:
+(``idle_power.tcl``)         (15%), typical corner                        fails
+TopMetal2                    PASS: 0 of 432,451 shapes                    one strap: fails
+scan shift, stitched netlist PASS: 8 chains (1,009 to 1,010 and 172       two flops
+                             flops), 4 loads, 0 errors                    swapped: fails
+scan shift, final netlist    PASS: the same, 0 errors, 27.6 min in        not repeated
+                             Icarus
+four-state reset             PASS: 0 cycles with an unknown control       413 cycles:
+(``xcheck``)                 output                                       fails
+floorplan and scan targets   PASS: utilization 49.5% placed (sized at     pins on the
+(``check_floorplan.tcl``)    44%), macros, pins, layers                   wrong side
+============================ ============================================ ===============
+
+The timing views (slow, fast, typical) were written by the views stage's
+commands run by hand on this layout, each corner in a session of its own.

@@ -13,77 +13,101 @@ The block is one flat hardened level, `ufa`, in IHP SG13G2 at 115 MHz
 buffer (four 2P 512x32), the retransmit store (two 1P 512x64), its descriptors
 (1P 256x32) and the bit-loading profiles (1P 256x16).
 
-![Floorplan after the clock tree](doc/img/ufa_placed.png)
+![Final layout](doc/img/ufa_final.png)
 
-The picture is the database after the clock tree of run `channel_c_420`
-(commit ea5d10f): frame buffer column west of centre, retransmit column east
-with channel C between `rt0` and `rt1`, `rtdesc` north, `prof` south and east
-of the south pins. It is drawn by `scripts/layout_picture.py`.
+The picture is the final layout of run `second_pass` (scripts of commit
+eea9905): frame buffer column west of centre with channels A and B, the
+retransmit column east with channel C between `rt0` and `rt1`, `rtdesc`
+north, `prof` south, and the placement blockages behind the macros' backs
+left empty. It is drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-The design is **not signed off**. It has been built through the clock tree,
-global routing with no overflow (channel C at 420 um) and detailed routing
-with no router or antenna violation. Hold misses after extraction, and fill,
-GDS, the hand-off views and the full `signoff run` have not been reached.
+The design is **not signed off**. The first full pass is complete: the
+flow ran from synthesis to GDS with the routed ECO stage, and
+`signoff run signoff/ufa.toml` ran in full on it, both modes and every
+check group (run `second_pass`, runs/second_pass.rst). It ended SIGNOFF FAIL
+with 24 checks passed and slack, clocks, electrical, routing and drc
+failed; each failure now stands in signoff/pending with its figure and
+cause, and a second run of the command on the same layout with that list
+reads SIGNOFF_OPEN_RESULT.
+The main cause is the clock tree: one clock gate inferred by synthesis
+serves registers in both frame-buffer channels, its output runs round
+`fb1` and `fb2`, and 209 sinks arrive up to 5.4 ns.
+
+RTL freeze is declared at commit 3d5c085, the last commit that changed
+rtl/ (the RTL of every later commit is the same). The outline that the 44%
+utilization gave is fixed with it: die 2,215.20 x 1,712.34 um, core
+2,195.04 x 1,689.66 um (3,708,871 um2). From here an RTL change needs a
+reason from a report, a review or a failing test.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
-| burst stall cycles, sustained workload | 0 | 0 | bench `test=workload` | 958022b |
-| grant to first payload word | at most 11 cycles | 10 | bench `test=workload` | 958022b |
-| testbench runs passing | 12 of 12 | 12 of 12 | `signoff --only bench` | 958022b |
-| line / branch coverage | 90% / 90% | 99.5% / 99.0% | `signoff --only coverage` | 958022b |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | `signoff --only mutants` | 958022b |
-| no control output unknown after reset | 0 cycles | 0 (bad case 413) | `make xcheck` | 6a43413 |
-| cells (estimate about 31,000) | see below | 38,748 logic, 49,052 all | `channel_c_340` | 00ecc67 |
-| placed setup WNS, slow corner | about -0.43 ns | +0.06 ns | `channel_c_420` | ea5d10f |
-| setup / hold after the tree, slow and fast | 0 ns | +0.010 / +0.030 ns (placement parasitics) | `channel_c_420` | ea5d10f |
-| clock insertion, slow (estimate) | 2.7 ns | 2.647 ns | `channel_c_420` | ea5d10f |
-| clock skew, slow, SRAM pins included (estimate) | 0.6 ns | 0.731 ns | `channel_c_420` | ea5d10f |
-| SRAM input delay cells (R10) | as hold needs | 237 | `channel_c_420` | ea5d10f |
-| global-route overflow after the tree | 0 | 0 | `channel_c_420` | ea5d10f |
-| setup / hold after global-route repair | within 0.2 / 0.05 ns to route | -0.105 / +0.021 ns | `channel_c_420` | ea5d10f |
-| detailed routing: router and antenna violations | 0 | 0 and 0 | `channel_c_420` | ea5d10f |
-| routed and extracted setup, slow / fast | 0 ns slack | +1.215 / +3.008 ns (own report) | `channel_c_420` | ea5d10f |
-| routed and extracted hold, slow / fast | 0 ns slack | -0.791 / -0.334 ns, 238 endpoints at slow (own report) | `channel_c_420` | ea5d10f |
-| utilization at floorplan | 44% | 44.0% (49% placed) | `channel_c_340` | 00ecc67 |
-| sign-off timing, both modes, one corner a session | 0 ns slack | not run | | |
-| idle power over full load | at most 15% | not run | | |
-| static IR drop per rail | 3% | not run | | |
-| DRC, LVS, TopMetal2 free | clean | not run | | |
+| burst stall cycles, sustained workload | 0 | 0 | sign-off goals | eea9905 |
+| grant to first payload word | at most 11 cycles | 10 | sign-off goals | eea9905 |
+| testbench runs passing, RTL and both netlists | all | 16 of 16 bench items, 24 of 24 gatesim items | `second_pass` | eea9905 |
+| line / branch coverage | 90% / 90% | passes (3 of 3 items) | `second_pass` | eea9905 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | passes, 3 survivors | `second_pass` | eea9905 |
+| final netlist against RTL and synthesis (rtl, equiv) | proved | pass | `second_pass` | eea9905 |
+| crossings, structure | listed schemes | pass | `second_pass` | eea9905 |
+| no control output unknown after reset | 0 cycles | 0 (bad case 413) | `make xcheck` | eea9905 |
+| cells (estimate about 31,000) | see below | 38,781 logic, 49,213 all | `second_pass` | eea9905 |
+| utilization at floorplan | 44% | 44% (49.5% placed) | `second_pass` | eea9905 |
+| setup slack, slow, both modes | 0 ns | -0.873 ns, 41 endpoints | `second_pass` | eea9905 |
+| hold slack, fast, both modes | 0 ns | -0.051 ns, 5 endpoints | `second_pass` | eea9905 |
+| clock insertion, slow, extracted | 2.7 ns | 5.389 ns | `second_pass` | eea9905 |
+| clock skew, slow, SRAM pins included, extracted | 0.6 ns | 3.189 ns | `second_pass` | eea9905 |
+| clock-pin slew, typical | 150 ps | 344 ps on 14 pins | `second_pass` | eea9905 |
+| slew / capacitance, slow | Liberty and SDC | 27 / 19 pins over | `second_pass` | eea9905 |
+| SRAM input delay cells (R10) | as hold needs | 221 at the tree, none added by the ECO | `second_pass` | eea9905 |
+| routing and antennas | clean | antennas clean; 19,317 minimum-area and 7 spacing markers | `second_pass` | eea9905 |
+| DRC / LVS | clean | LVS passes; DRC 61,543 minimum-area and 3 M2.b markers | `second_pass` | eea9905 |
+| static IR drop per rail | 3% | passes | `second_pass` | eea9905 |
+| no shape on TopMetal2 | 0 | 0 of 432,451 shapes (bad case fails) | `scripts/check_topmetal2.py` | eea9905 |
+| scan shift through every chain | 0 errors | 0 on the stitched and the final netlist, 4 loads of 1,010 shifts (swapped chain file fails) | `scripts/scan_shift_sim.py` | eea9905 |
+| idle power over full load | at most 15% | 5.6% (idle 2.99 mW, load 53.0 mW; swapped windows fail) | `scripts/idle_power.tcl` | eea9905 |
 
 `WINDOW` is 64. The first synthesis counted 44,487 logic cells at the planned
 128, and 64, the smallest legal value, comes nearest the estimate of about
 31,000 (runs/window64_placement.rst). The locked limits give `cells = 62000`,
 twice that estimate; the row `locked_cells` in signoff/pending records it.
-RTL freeze has not been declared.
+The SDC sets no `set_max_transition -clock_path`, so the project's own
+clock-tree slew check is not needed; sign-off's clock-pin slew at typical
+is the one in the table.
 
 Closed:
 
 - the specification (doc/plan.rst, doc/interface.rst), the review table
-  (doc/design_review.rst, every finding covered by a passing run) and the
-  integration notes (doc/integration.rst);
+  (doc/design_review.rst), the integration notes (doc/integration.rst);
 - the two Murphi models of the retransmit protocol (`make model`, outside CI);
 - the Python reference model, its receiver and twelve directed vector cases;
-- RTL of every unit and the testbench: twelve runs pass, with coverage and
-  mutants over their bars;
-- constraints for `func` and `shift`, synthesis, floorplan, scan replacement,
-  power grid and placement within the placement target; eight scan chains
-  stitched by placement; the clock tree with hold met at both corners on
-  placement parasitics.
+- RTL of every unit and the testbench: every run passes on the RTL and both
+  netlists, coverage and mutants over their bars, coverage in CI;
+- constraints for `func` and `shift`, synthesis with registers kept apart,
+  floorplan with blockages behind the macros, scan replacement, grid,
+  placement, eight scan chains stitched by placement, clock tree, routing,
+  the routed ECO stage, fill, GDS and the hand-off SPEF, LEF, netlist and
+  SDC;
+- the first full sign-off run in both modes, with its pending list;
+- sign-off extraction reproduced by the flow's own (to the picosecond, run
+  `first_signoff`), and layer capacitance fitted to it.
 
 Open:
 
-- hold on the routed database: 238 endpoints miss at the slow corner
-  (worst -0.791 ns) and the fast corner's worst is a frame-buffer data input
-  at -0.334 ns; the hold ECO on the routed database is not written yet;
-- clock skew, 0.731 ns against 0.6 at the estimate of run `channel_c_420`
-  (0.608 ns at 340 um), with the SRAM clock pins' lead uneven;
-- fill, GDS, the hand-off views and every layout, timing, power and deck
-  check of sign-off; the project's scan shift
-  ran only on the first netlist (runs/first_rtl_scan_stitch.rst, 35 minutes in
-  Icarus), and the idle-power and TopMetal2 checks only on a development
-  block, so neither counts for this design;
+- the clock tree: a clock gate whose sinks lie on both sides of a macro needs
+  a copy on each side before the tree is built; insertion 5.389 ns and skew
+  3.189 ns against 2.7 and 0.6, clock-pin slew at typical 344 ps on 14 pins;
+- setup (-0.873 ns) and hold (-0.051 ns): the routed ECO routes the whole
+  block again in each round, which undoes most of its repairs (it closed the
+  setup miss from -0.613 to -0.414 ns in its first round and ended at
+  -0.873 ns); an ECO that keeps the untouched wires is still to be found;
+- routing and DRC minimum-area markers, from the ECO stage writing its
+  database after extraction; the stage is mended (commit after eea9905) and
+  has not run since;
+- slew and capacitance on 27 and 19 pins at slow;
+- the hand-off Liberty views of this layout are written by hand-run
+  commands of the views stage, not yet by `make views`, and `make signoff`
+  has not run from a clean checkout;
 - a run of fragments of 1 to 4 bytes back to back stalls the egress, because
   the packer's selector makes one decision every two cycles; the workload and
   every bench run use larger frames and show no stall;
@@ -126,6 +150,10 @@ folder.
 
 Other targets: `make vectors` (regenerates tests/cases/*.vec), `make model`,
 `make mutants`, `make groute` (congestion probe), `make xcheck`, the back-end
-stages `make stitch cts route finish gds views`, `make handoff` and
+stages `make stitch cts route eco finish gds views`, `make handoff` and
 `make signoff` (a clean rebuild to GDS, the whole sign-off run and the
-project's own checks; it runs outside CI and takes hours).
+project's own checks; it runs outside CI and takes hours). Each stage is
+redone when the content of its inputs, its settings or its command line
+changes, and the command line holds the thread count: give every call on one
+build folder the same `THREADS` (run `second_pass` used 8), or the stages run
+again.
