@@ -41,3 +41,4 @@ second_pass,eea9905,global route,-0.387,-4.89,0.026,0,,,"after repair; -1.364 ns
 second_pass,eea9905,detailed route,-0.613,-14.16,-0.243,0,0,,"extracted and read back; hold -0.156 ns at fast; clock sinks 2.201 to 5.258 ns behind clock gate _83201_"
 second_pass,eea9905,routed ECO,-0.873,-9.54,-0.051,,,,"two rounds, each a whole-block reroute; 0 router violations, but minimum-area patches lost to extraction"
 second_pass,eea9905,sign-off,-0.873,-10.23,-0.051,0,19324,999854,"whole run, both modes, 32 min: 24 checks pass; slack, clocks, electrical, routing, drc fail; DRC 61,546 markers"
+second_pass,eea9905,sign-off with pending,-0.873,-10.23,-0.051,0,19324,999854,"same layout with the pending rows: SIGNOFF OPEN, 25 passed; record 24 of 24 figures within 2%"

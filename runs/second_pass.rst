@@ -180,3 +180,12 @@ floorplan and scan targets   PASS: utilization 49.5% placed (sized at     pins o
 
 The timing views (slow, fast, typical) were written by the views stage's
 commands run by hand on this layout, each corner in a session of its own.
+
+With those rows in signoff/pending the command was run again on the same
+layout, without ``--record``::
+
+    signoff run signoff/ufa.toml -j 8
+    SIGNOFF OPEN ufa (not signed off): 25 passed; open: routing, drc, slack, clocks, electrical
+
+The figures equal the first run's (``record``: 24 of 24 items within 2% of
+runs/signoff.csv).

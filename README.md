@@ -30,7 +30,8 @@ check group (run `second_pass`, runs/second_pass.rst). It ended SIGNOFF FAIL
 with 24 checks passed and slack, clocks, electrical, routing and drc
 failed; each failure now stands in signoff/pending with its figure and
 cause, and a second run of the command on the same layout with that list
-reads SIGNOFF_OPEN_RESULT.
+reads SIGNOFF OPEN (25 passed; open: routing, drc, slack, clocks,
+electrical).
 The main cause is the clock tree: one clock gate inferred by synthesis
 serves registers in both frame-buffer channels, its output runs round
 `fb1` and `fb2`, and 209 sinks arrive up to 5.4 ns.
