@@ -18,8 +18,8 @@ buffer (four 2P 512x32), the retransmit store (two 1P 512x64), its descriptors
 The picture is the final layout of run `second_pass` (scripts of commit
 eea9905): frame buffer column west of centre with channels A and B, the
 retransmit column east with channel C between `rt0` and `rt1`, `rtdesc`
-north, `prof` south, and the placement blockages behind the macros' backs
-left empty. It is drawn by `scripts/layout_picture.py`.
+north, `prof` south. The bands behind the macros' backs, under placement
+blockages, hold only fill. It is drawn by `scripts/layout_picture.py`.
 
 ## Status
 
