@@ -67,8 +67,9 @@ Diagnosis
   detailed routing (setup +1.215 ns, hold -0.791 ns, skew 0.674 ns
   "extracted") came from that and are void. Every project script now writes
   the SPEF and reads it back (``flow/scripts/parasitics.tcl``); with the
-  corner scales of sign-off it reproduces sign-off's slack to the picosecond
-  (-2.575 ns, TNS -535.5 ns; hold -0.299 and -0.278 ns).
+  corner scales of sign-off it reproduces sign-off's worst slacks to the
+  picosecond (setup -2.575 ns; hold -0.299 and -0.278 ns), and its total
+  negative slack within 0.4% (-535.5 ns against -537.3 ns).
 - **Metal5 capacitance.** A least-squares fit of 26,660 routed nets' extracted
   wire capacitance to their length on each layer gives (pF/um, nominal)
   Metal2 1.28e-4, Metal3 1.54e-4, Metal4 1.53e-4, Metal5 1.75e-4. The

@@ -90,8 +90,8 @@ Closed:
   the routed ECO stage, fill, GDS and the hand-off SPEF, LEF, netlist and
   SDC;
 - the first full sign-off run in both modes, with its pending list;
-- sign-off extraction reproduced by the flow's own (to the picosecond, run
-  `first_signoff`), and layer capacitance fitted to it.
+- sign-off extraction reproduced by the flow's own (worst slacks to the
+  picosecond, run `first_signoff`), and layer capacitance fitted to it.
 
 Open:
 
