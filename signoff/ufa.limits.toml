@@ -82,3 +82,13 @@ max = 0
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+min = 3793175
+max = 3793176
+
+[[goal]]
+figure = "die_width_um"
+min = 2215.1
+max = 2215.3
