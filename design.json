@@ -75,10 +75,9 @@
       "+test=retransmit",
       "+test=profiles",
       "+test=backpressure",
-      "+test=malformed",
+      "+test=malformed,registers",
       "+test=vectors",
       "+test=grants",
-      "+test=registers",
       "+test=random +seed=1"
     ],
     "defines": [

@@ -11,7 +11,9 @@ fragment sent is kept until the head end acknowledges it, and fragments that
 are NACKed or time out are sent again ahead of new data.
 
 The block is one flat hardened level, ``ufa``, in IHP SG13G2. It holds eight
-SRAM macros and about 31,000 standard cells (planning estimate). The core runs
+SRAM macros and 49,213 standard cells at ``WINDOW`` = 64 (38,781 without
+buffers and ties), against a planning estimate of about 31,000 (see Sizing of
+WINDOW). The core runs
 at 115 MHz, and a daisy-chained register ring reaches the registers at 25 MHz,
 asynchronous to the core.
 
@@ -224,9 +226,9 @@ first byte, at ingress and at egress alike. Byte 0 of a MAC frame is
 Symbols and bursts
 ------------------
 
-A slot of capacity ``C`` bytes (16 to 640) sends a symbol as ``ceil(C/8)``
-words. The first word of each symbol has ``mod_sos`` = 1. Lanes of the last
-word at symbol byte index ``C`` or above are zero and are not part of the
+A slot of capacity ``C`` bytes (16 to 640 in every revision) sends a symbol
+as ``ceil(C/8)`` words. The first word of each symbol has ``mod_sos`` = 1.
+Lanes of the last word at symbol byte index ``C`` or above are zero and are not part of the
 symbol. A burst is ``count`` symbols back to back, and its last word has
 ``mod_eob`` = 1.
 
@@ -337,6 +339,10 @@ The MAC inputs are captured in flops every cycle, and ``mac_tready`` is 1
 except in core reset. A frame is stored whole before it can be sent, which
 lets the packer know its length.
 
+Frames of 1 to 1,536 bytes are accepted. The shortest is one beat with
+``mac_tkeep`` = 0x01, and the longest is 192 beats of 0xFF. The writer counts
+the beats before the last one, and a 193rd beat drops the frame.
+
 - Queue ``q`` owns a circular region of the frame buffer with a base and a size
   in 32-word units (base 0 to 31, size 1 to 32, base + size at most 32). After
   reset queue ``q`` has base ``8q`` and size 8, 256 words each.
@@ -401,8 +407,9 @@ Fragment opening
 Each symbol starts with ``space`` = ``C``. At each fragment opening P1 applies
 the first rule that holds.
 
-1. The retransmit manager offers a replay candidate and its ``12 + L`` is at
-   most ``space``. It is sent and ``space`` drops by ``12 + L``.
+1. The retransmit manager offers a replay candidate, its ``12 + L`` is at
+   most ``space``, and ``space`` is at least ``OPEN_MIN``. It is sent and
+   ``space`` drops by ``12 + L``.
 2. ``space`` is at least ``OPEN_MIN``, a queue holds a frame, a window entry is
    free and the retransmit store has room for the new fragment's ``W`` words.
    A new fragment is opened from the highest non-empty queue with
@@ -451,7 +458,9 @@ then reads the 128 words and sums the 512 codes. A code is the number of bits
 loaded on one subcarrier.
 
 - A code above 10, or a capacity below 16 bytes, leaves the slot INVALID and
-  sets the slot's commit error bit in ``ERROR``.
+  sets the slot's commit error bit in ``ERROR``. The minimum is 16 bytes in
+  every revision, and in ``ufa_eco2`` a slot of 16 to 23 bytes sends only
+  pad (``eco.rst``).
 - Otherwise the capacity is ``C = floor(bits / 8)``, at most 640 bytes.
 - While the sum runs the slot keeps its previous state and capacity. Profile
   word writes and further commits wait until the sum ends, and the ring access
@@ -799,7 +808,68 @@ at any byte offset in the frame is thus built from one read, and store reads do
 the same through the prefetch buffer.
 
 The requirement of one payload word a cycle plus one cycle per header is met
-with margin, since headers and trailers share cycles with payload.
+with margin for frames of 8 bytes or more, since headers and trailers share
+cycles with payload. Shorter frames back to back are limited by P1, as
+follows.
+
+Short frames
+------------
+
+P1 commits at most one opening every two cycles, because the evaluation
+registered in a commit cycle saw the state before the commit and is discarded.
+A queue also shows P1 only its head frame and the one after it, and a frame is
+popped 3 cycles after the commit that opened its last fragment (its last
+frame-buffer read reaches the fetch stage's data cycle). An opening for a
+third frame of one queue therefore waits one cycle for that pop. Frames that
+each fit one fragment, back to back from one queue, open 2 fragments every 5
+cycles, while the egress takes ``12 + L`` bytes a fragment at 8 bytes a cycle.
+The egress keeps up only when ``2 x (12 + L)`` is at least 40, that is for
+``L`` of 8 bytes or more.
+
+.. list-table:: Run ``short_frames``: 64 frames of one length (16 a queue) and one grant of 8 symbols of 128 bytes
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Frame bytes
+     - Fragments in the burst
+     - Stall cycles in the burst
+   * - 1, 2
+     - 64
+     - 46
+   * - 3
+     - 64
+     - 31
+   * - 4
+     - 64
+     - 30
+   * - 5
+     - 56
+     - 12
+   * - 6
+     - 56
+     - 11
+   * - 7
+     - 56
+     - 7
+   * - 8 to 16
+     - 48 or 40
+     - 0
+
+The throughput rule thus holds for frames of 8 to 1,536 bytes. Back-to-back
+frames of 1 to 7 bytes stall the egress, and ``short_frames`` fails on them.
+This is a known miss of the frozen RTL. The case is left out of the sign-off
+bench runs, which must all pass with no mutant on, and ``make short-frames``
+runs it alone on the RTL. Removing it takes both of these
+changes in P1:
+
+- a third visible frame per queue (``cut_frames`` up to 3), which removes the
+  wait for the pop and brings the rhythm to one fragment every 2 cycles, by the
+  same count enough for frames of 4 bytes or more,
+- an evaluation that starts from the state after a commit, so that openings can
+  be committed in consecutive cycles, which frames of 1 to 3 bytes need.
+
+Neither change has been tried. The second lengthens P1's evaluation path,
+which already holds the block's worst setup path (run ``second_pass``).
 
 
 Grant latency
@@ -1331,6 +1401,79 @@ relies on ``WINDOW`` being a multiple of 32 and does not check it.
 The retransmit manager costs about 78 mapped cells an entry, so every legal
 value lies above the estimate, and 64 comes nearest it.
 
+Cells per unit
+--------------
+
+The synthesis of run ``second_pass`` (registers kept apart) has 49,213 cells
+at ``WINDOW`` = 64, 38,781 of them logic cells without buffers and ties. The
+netlist is flat, and only flops and wrappers keep their instance names. We
+count each of those in its unit, and give every other cell to the units whose
+flops, macros or ports its output cone reaches through logic, split evenly
+where it reaches several (3,701 cells are split). The table comes from
+``python3 flow/cell_count.py --units build/ufa/synth/ufa.v`` on the
+synthesized netlist of run ``second_pass``, and its last unit row adds the
+lines ``top`` and ``reset synchronizers``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Logic cells
+     - Flops
+   * - Packer (select, fetch, record, emit, CRC, window, output FIFO)
+     - 28,630
+     - 22,548
+     - 4,056
+   * - Retransmit manager
+     - 11,269
+     - 8,748
+     - 847
+   * - Queue writer
+     - 5,193
+     - 4,406
+     - 1,595
+   * - Register file
+     - 1,364
+     - 953
+     - 221
+   * - Capacity unit
+     - 975
+     - 780
+     - 197
+   * - SRAM wrappers (eight)
+     - 745
+     - 583
+     - 108
+   * - Register crossing
+     - 639
+     - 426
+     - 88
+   * - Ring node
+     - 345
+     - 302
+     - 118
+   * - Top level and reset synchronizers
+     - 52
+     - 35
+     - 10
+   * - Block
+     - 49,213
+     - 38,781
+     - 7,240
+
+The estimate of about 31,000 cells had no split by unit. The packer alone
+comes to nearly the whole estimate, and the packer and the retransmit manager
+together hold 39,899 cells, 81% of the block. If the estimate was right for the
+other units (9,314 cells), it left about 21,700 cells for those two, and they
+came out at 1.8 times that. The packer's 64-bit pipeline registers, item
+buffer and output FIFO and the retransmit manager's window entries and
+acknowledge masks are where the estimate fell short.
+
+The sign-off size check uses ``cells = 62000`` from the locked limits. That
+figure is a ceiling set at twice the estimate, not an estimate.
+
 The store, not the window, limits large fragments. A 628-byte fragment takes 80
 words, and about 12 of them fill the 1,024-word store.
 
@@ -1339,23 +1482,28 @@ ECO readiness
 =============
 
 Both late changes sit in one small, separate block of P1 logic that holds the
-queue choice and the opening test.
+queue choice and the opening test. ECO 1 also reads one more bit per queue
+from the queue writer, formed from its existing frame count.
 
 - ECO 1 (``ufa_eco1``) adds a count of consecutive new fragments taken from
-  the highest non-empty queue while a lower queue holds a frame. At each
-  opening of a new fragment the first of these rules that holds applies.
+  the top queue while a lower queue waits, with the queue that they came
+  from. A queue waits when it holds more stored frames than it has frames
+  whose last fragment is committed and not yet freed, the top queue is the
+  highest waiting queue, and a lower queue is any other waiting queue. At
+  each opening of a new fragment the first of these rules that holds
+  applies.
 
-  1. No queue below the highest non-empty one holds a frame. The fragment
-     comes from the highest non-empty queue, and the count clears.
-  2. The count is 8. The fragment comes from the highest non-empty queue
-     below the highest one, and the count clears.
-  3. Otherwise the fragment comes from the highest non-empty queue, and the
-     count rises by one.
+  1. No lower queue waits. The fragment comes from the top queue, and the
+     count clears.
+  2. The count is 8 and was counted for the present top queue. The fragment
+     comes from the highest lower queue, and the count clears.
+  3. Otherwise the fragment comes from the top queue, and the count rises by
+     one, or starts at 1 when the top queue has changed.
 
   Replays neither count nor clear it, and the count carries over from one
-  grant to the next. Core reset clears it.
+  grant to the next. Core reset clears it. ``eco.rst`` gives the full rules.
 - ECO 2 (``ufa_eco2``, on top of ECO 1) raises ``OPEN_MIN`` from 13 to 24
-  (header, 16 payload bytes, trailer).
+  (header and 16 bytes of payload and trailer).
 
 SRAM placement, pins, power grid and clock tree are frozen with the netlist.
 Each ECO adds or moves at most 300 instances, and its new flops sit on
@@ -1464,6 +1612,16 @@ commands therefore sets ``TIMER.divider`` to 0xFFFF and ``TIMER.timeout`` to
    * - ``random``
      - Random traffic, grants, acknowledges and register accesses against the
        model.
+   * - ``short_frames``
+     - Back-to-back frames of 1 to 16 bytes from every queue, each length in a
+       burst of several symbols. Prints ``FIGURE short_frame_stall_cycles``
+       (stall cycles of the 1-byte burst, counted as in ``workload``) and
+       fails on any stall. It runs alone through ``make short-frames``, not
+       in the sign-off bench.
+
+Sign-off allows the bench twelve runs, so ``malformed`` and ``registers`` run
+one after the other in one bench run (``+test=malformed,registers``). Each
+test starts from both resets.
 
 The project's own scripts add a scan shift simulation through every chain, and
 a short four-state simulation (Icarus) in which no control output is unknown
@@ -1576,7 +1734,11 @@ Each counterexample is a directed testbench case in the ``retransmit`` run:
        bitmap 0x2) makes 0 pending. Record (base 0, bitmap 0x1) is given in
        each cycle from the one before the pick to the one after the last
        replay read, with new frames queued. The replay equals the first send,
-       0 is never sent again and ``LOST`` is 0.
+       0 is never sent again and ``LOST`` is 0. The first release offset that
+       lets the replay go, where the release meets the shown candidate and the
+       take follows in the next cycle, is then repeated on every window entry.
+       Timeouts are tried before new fragments reuse the entries, with only the
+       newest fragment unreleased, and no released sequence comes back.
    * - ``rt_act_after_take``
      - With 0 pending, a second fragment is opened, or slot 1 is shrunk by a
        commit, in the cycle after the replay take. 0 is sent once and whole

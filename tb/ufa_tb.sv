@@ -1243,8 +1243,11 @@ module ufa_tb;
     reset_seen = 1'b1;
   endtask
 
+  // The resets are asserted at a falling core edge, because one that falls in the time step of a rising edge
+  // races the core monitor's check that the ready outputs are low.
   task automatic start_clean(input bit configure = 1'b1);
     power_up();
+    @(negedge core_clk);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     model_core_reset();
@@ -1380,10 +1383,35 @@ module ufa_tb;
   `include "tb/ufa_tb_tests.svh"
 
   // MAIN
-  longint watchdog_ns = 3_000_000;
+  // A run may name several tests, separated by commas, which then follow one another.
+  longint watchdog_ns    = 3_000_000;
+  realtime watchdog_start = 0.0;
+  string  test_names[$];
+  int     test_number    = 0;
+  int     tests_done     = 0;
+
+  function automatic int number_of(input string name);
+    case (name)
+      "workload":     return 1;
+      "core_reset":   return 2;
+      "ring_reset":   return 3;
+      "both_resets":  return 4;
+      "retransmit":   return 5;
+      "profiles":     return 6;
+      "backpressure": return 7;
+      "malformed":    return 8;
+      "vectors":      return 9;
+      "grants":       return 10;
+      "registers":    return 11;
+      "random":       return 12;
+      "short_frames": return 13;
+      default:        return 0;
+    endcase
+  endfunction
 
   initial begin
     int seed;
+    int start;
     model_core_reset();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1393,45 +1421,43 @@ module ufa_tb;
     void'(rand32());
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
 
-    case (test_name)
-      "workload":     test_number = 1;
-      "core_reset":   test_number = 2;
-      "ring_reset":   test_number = 3;
-      "both_resets":  test_number = 4;
-      "retransmit":   test_number = 5;
-      "profiles":     test_number = 6;
-      "backpressure": test_number = 7;
-      "malformed":    test_number = 8;
-      "vectors":      test_number = 9;
-      "grants":       test_number = 10;
-      "registers":    test_number = 11;
-      "random":       test_number = 12;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (test_names[i])
+      if (number_of(test_names[i]) == 0) begin
+        fail($sformatf("unknown test %s", test_names[i]));
         finish_run();
       end
-    endcase
+    foreach (test_names[i]) begin
+      watchdog_start = $realtime;
+      test_number = number_of(test_names[i]);
+      wait (tests_done == i + 1);
+    end
+    finish_run();
   end
 
   // One process per test keeps each test in a function of its own.
-  int test_number = 0;
-
-  initial begin wait (test_number == 1);  test_workload();     finish_run(); end
-  initial begin wait (test_number == 2);  test_core_reset();   finish_run(); end
-  initial begin wait (test_number == 3);  test_ring_reset();   finish_run(); end
-  initial begin wait (test_number == 4);  test_both_resets();  finish_run(); end
-  initial begin wait (test_number == 5);  test_retransmit();   finish_run(); end
-  initial begin wait (test_number == 6);  test_profiles();     finish_run(); end
-  initial begin wait (test_number == 7);  test_backpressure(); finish_run(); end
-  initial begin wait (test_number == 8);  test_malformed();    finish_run(); end
-  initial begin wait (test_number == 9);  test_vectors();      finish_run(); end
-  initial begin wait (test_number == 10); test_grants();       finish_run(); end
-  initial begin wait (test_number == 11); test_registers();    finish_run(); end
-  initial begin wait (test_number == 12); test_random();       finish_run(); end
+  initial begin wait (test_number == 1);  test_workload();     tests_done++; end
+  initial begin wait (test_number == 2);  test_core_reset();   tests_done++; end
+  initial begin wait (test_number == 3);  test_ring_reset();   tests_done++; end
+  initial begin wait (test_number == 4);  test_both_resets();  tests_done++; end
+  initial begin wait (test_number == 5);  test_retransmit();   tests_done++; end
+  initial begin wait (test_number == 6);  test_profiles();     tests_done++; end
+  initial begin wait (test_number == 7);  test_backpressure(); tests_done++; end
+  initial begin wait (test_number == 8);  test_malformed();    tests_done++; end
+  initial begin wait (test_number == 9);  test_vectors();      tests_done++; end
+  initial begin wait (test_number == 10); test_grants();       tests_done++; end
+  initial begin wait (test_number == 11); test_registers();    tests_done++; end
+  initial begin wait (test_number == 12); test_random();       tests_done++; end
+  initial begin wait (test_number == 13); test_short_frames(); tests_done++; end
 
   // WATCHDOG
   initial begin
-    while ($realtime < watchdog_ns)
+    while ($realtime < watchdog_start + watchdog_ns)
       #(1000.0);
     fail($sformatf("watchdog after %0d ns", watchdog_ns));
     finish_run();

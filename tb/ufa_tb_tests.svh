@@ -1068,8 +1068,10 @@
   localparam int ACROSS_ROUNDS = 22;
   localparam int ACROSS_GRANT  = 9;   // grant handshake, in cycles after the NACK, so that P1 meets the offer
   longint across_nack_cycle = 0;
+  int     across_first_sent = 0;   // first release offset of the sweep that let the replay go
 
-  task automatic rt_ack_across_replay(input int lead = 0);
+  // With a hold offset every round releases at that offset, which moves one release timing over the entries.
+  task automatic rt_ack_across_replay(input int lead = 0, input int hold_offset = 0);
     int first;
     int lead_sequence;
     int queued;
@@ -1081,7 +1083,7 @@
     int offset;
     logic [31:0] counted;
     logic [31:0] counted_before;
-    case_start($sformatf("rt_ack_across_replay lead %0d", lead), 15, 4);
+    case_start($sformatf("rt_ack_across_replay lead %0d offset %0d", lead, hold_offset), 15, 4);
     reg_write(REG_TIMER, TIMER_FROZEN);
 
     // a lead of released fragments moves the rounds to other window entries
@@ -1122,9 +1124,11 @@
     reg_get(REG_REPLAYS, counted_before);
     for (int round = 0; round < ACROSS_ROUNDS; round++) begin
       lost = first + 2 * round;
-      offset = round + 1;
-      mac_frame(random_frame(4, 2));
-      mac_frame(random_frame(4, 2));
+      offset = (hold_offset > 0) ? hold_offset : round + 1;
+      if (hold_offset == 0) begin
+        mac_frame(random_frame(4, 2));
+        mac_frame(random_frame(4, 2));
+      end
       idle_cycles(20);
       mark = log_mark();
       joined = 0;
@@ -1156,9 +1160,11 @@
                        replays, offset));
       if (replays == 1 && log_sequence[mark] != lost)
         fail($sformatf("replay of sequence %0d was not the burst's first fragment", lost));
-      if (replays == 0 && sent_before)
+      if (replays == 0 && sent_before && hold_offset == 0)
         fail($sformatf("release %0d cycles after the NACK withdrew the replay that an earlier release let go",
                        offset));
+      if (replays == 1 && !sent_before && hold_offset == 0)
+        across_first_sent = offset;
       if (replays == 1)
         sent_before = 1'b1;
       outcomes = {outcomes, replays == 1 ? "S" : "w"};
@@ -1171,27 +1177,67 @@
       // the sequence stays released: no later burst carries it
       expect_no_replay(lost, $sformatf("released sequence %0d", lost));
     end
-    note($sformatf("release 1 to %0d cycles after the NACK: %s (S sent, w withdrawn)", ACROSS_ROUNDS, outcomes));
-    if (outcomes[0] != "w")
-      fail("a release one cycle after the NACK did not stop the replay");
-    if (outcomes[ACROSS_ROUNDS - 1] != "S")
-      fail($sformatf("a release %0d cycles after the NACK stopped the replay", ACROSS_ROUNDS));
+    if (hold_offset == 0) begin
+      note($sformatf("release 1 to %0d cycles after the NACK: %s (S sent, w withdrawn)", ACROSS_ROUNDS, outcomes));
+      if (outcomes[0] != "w")
+        fail("a release one cycle after the NACK did not stop the replay");
+      if (outcomes[ACROSS_ROUNDS - 1] != "S")
+        fail($sformatf("a release %0d cycles after the NACK stopped the replay", ACROSS_ROUNDS));
+    end else begin
+      note($sformatf("release %0d cycles after the NACK on entries from %0d: %s (S sent, w withdrawn)", hold_offset,
+                     first % window_size, outcomes));
+      for (int round = 0; round < ACROSS_ROUNDS; round++)
+        if (outcomes[round] != "S")
+          fail($sformatf("release %0d cycles after the NACK stopped the replay of sequence %0d", hold_offset,
+                         first + 2 * round));
+    end
     reg_expect(REG_LOST, 0, "rt_ack_across_replay LOST");
+
+    // The timeouts are tried before waiting frames reuse the round entries, with the newest fragment kept
+    // unreleased so that the window stays open and ages run. Only that fragment may come back.
+    ack_all_but((next_sequence + 4095) % 4096);
+    expect_no_timeouts(3, 2, (next_sequence + 4095) % 4096, "before the drain");
     ack_all();
     drain(0, 2);
     ack_all();
+    expect_no_timeouts(2, 2, -1, "after the drain");
+    check_counters("rt_ack_across_replay");
+  endtask
 
-    // every sequence stays released, so timeouts replay nothing
-    reg_write(REG_TIMER, timer_value(64, 2, 4));
+  // Release every fragment received so far except `keep`, which is the newest, so no bit NACKs it.
+  task automatic ack_all_but(input int keep);
+    int base;
+    logic [31:0] bitmap;
+    advance_oldest();
+    while (oldest_unreleased != keep && oldest_unreleased != next_sequence) begin
+      base = oldest_unreleased;
+      bitmap = '0;
+      for (int i = 0; i < 32; i++) begin
+        int s;
+        s = (base + i) % 4096;
+        if ((s - base + 4096) % 4096 < (keep - base + 4096) % 4096)
+          bitmap[i] = 1'b1;
+      end
+      ack_record(base, bitmap);
+      advance_oldest();
+    end
+  endtask
+
+  // Ticks past the timeout replay no released sequence; `kept` may come back.
+  task automatic expect_no_timeouts(input int timeout, input int symbols, input int kept, input string what);
+    int mark;
+    reg_write(REG_TIMER, timer_value(64, timeout, 4));
     idle_cycles(64 * 6);
     mark = log_mark();
-    grant(0, 2);
+    grant(0, symbols);
     wait_bursts();
     reg_write(REG_TIMER, TIMER_FROZEN);
     for (int k = mark; k < log_sequence.size(); k++)
-      if (log_replay[k])
-        fail($sformatf("sequence %0d replayed after the window was released", log_sequence[k]));
-    check_counters("rt_ack_across_replay");
+      if (log_replay[k] && log_sequence[k] != kept)
+        fail($sformatf("%s: sequence %0d replayed after it was released", what, log_sequence[k]));
+    if (kept >= 0 && replays_in_log(mark, kept) != 1)
+      fail($sformatf("%s: unreleased sequence %0d replayed %0d times after its timeout", what, kept,
+                     replays_in_log(mark, kept)));
   endtask
 
   // With the replay taken at the burst's first opening, a new fragment follows at once, and a commit that
@@ -1504,7 +1550,7 @@
   endtask
 
   task automatic test_retransmit();
-    watchdog_ns = 6_000_000;
+    watchdog_ns = 8_000_000;
     start_clean();
     setup_slots(10, 10);
     phase_nack();
@@ -1524,6 +1570,15 @@
     rt_nack_young_last_replay();
     rt_ack_across_replay();
     rt_ack_across_replay(15);
+
+    // the release that first lets the replay go meets the shown candidate, moved over every window entry
+    if (across_first_sent == 0)
+      fail("no release offset let the replay go");
+    else
+      for (int lead = 0; lead < window_size; lead += 2 * ACROSS_ROUNDS) begin
+        rt_ack_across_replay(lead, across_first_sent);
+        rt_ack_across_replay(lead + 1, across_first_sent);
+      end
     rt_act_after_take();
   endtask
 
@@ -1701,6 +1756,60 @@
       fail("too little backpressure inside bursts");
     check_nack_replays();
     check_counters("backpressure");
+  endtask
+
+  // SHORT FRAMES
+  // Sixteen frames of one length in every queue fill the window at most, so no record is needed inside the
+  // burst, and eight symbols of 128 bytes carry up to nine fragments each.
+  localparam int SHORT_CODE    = 2;
+  localparam int SHORT_SYMBOLS = 8;
+  localparam int SHORT_LONGEST = 16;
+
+  task automatic short_frame_burst(input int length, output longint stalls, output int fragments);
+    longint stalls_before;
+    int opened_before;
+    for (int i = 0; i < DESCRIPTORS; i++)
+      for (int q = 0; q < 4; q++)
+        send_when_room(length, q);
+    idle_cycles(30);
+    stalls_before = burst_stall_cycles;
+    opened_before = fragments_seen;
+    grant(0, SHORT_SYMBOLS);
+    wait_bursts();
+    stalls = burst_stall_cycles - stalls_before;
+    fragments = fragments_seen - opened_before;
+    ack_all();
+    drain(0, SHORT_SYMBOLS);
+    ack_all();
+  endtask
+
+  task automatic test_short_frames();
+    longint stalls;
+    longint shortest_stalls;
+    int fragments;
+    string stalled;
+    watchdog_ns = 3_000_000;
+    start_clean();
+    reg_write(REG_TIMER, TIMER_FROZEN);
+    codes_uniform(SHORT_CODE);
+    load_profile(0);
+    commit(0, 1);
+
+    stalled = "";
+    shortest_stalls = 0;
+    for (int length = 1; length <= SHORT_LONGEST; length++) begin
+      short_frame_burst(length, stalls, fragments);
+      note($sformatf("%0d-byte frames: %0d fragments in %0d symbols of %0d bytes, %0d stall cycles", length,
+                     fragments, SHORT_SYMBOLS, slot_capacity[0], stalls));
+      if (length == 1)
+        shortest_stalls = stalls;
+      if (stalls != 0)
+        stalled = {stalled, $sformatf(" %0d", length)};
+    end
+    $display("FIGURE short_frame_stall_cycles %0d", shortest_stalls);
+    if (stalled != "")
+      fail($sformatf("stall cycles inside bursts of back-to-back frames of these lengths:%s", stalled));
+    check_counters("short_frames");
   endtask
 
   // MALFORMED INPUT AND QUEUE RULES
