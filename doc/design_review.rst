@@ -11,6 +11,14 @@ column says whether that run has passed, and at which commit. Every bench
 run named below passed under ``signoff run signoff/ufa.toml --only bench`` at
 commit 9020315.
 
+A review of the late changes, from the requirements and ``eco.rst`` alone,
+found E1 to E11. They are fixed in ``eco.rst``, ``interface.rst``,
+``plan.rst`` and the reference model, or answered with a reason. Their model
+tests are in ``tests/test_model.py``, and their bench cases are the runs
+``turn`` and ``tail`` of the revisions' benches, which run in the run
+``vectors,turn,tail`` of ``signoff/ufa_eco1.toml`` and
+``signoff/ufa_eco2.toml``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 7 27 20 8
@@ -226,3 +234,137 @@ commit 9020315.
      - The CRC-32 covers the header and the payload.
      - ``vectors``, every trailer compared with the model byte for byte
      - passed (bench at 9020315)
+   * - E1
+     - Queue 3 sends eight fragments while only queue 1 waits, then runs
+       empty, and queue 0 stores a frame. The count stands at 8, so queue 0
+       takes the turn ahead of queue 1, though it waited through none of the
+       run.
+     - high
+     - P1 keeps the queue of the counted run. A change of top queue starts a
+       new run at 1, so a turn goes only to a queue that waited through eight
+       fragments of the present top queue (two flops and a 2-bit compare).
+     - ``test_turn_only_for_a_queue_that_waited_through_the_run``,
+       ``test_new_top_queue_starts_a_new_run``,
+       ``test_top_queue_above_a_run_starts_a_new_run``, ``eco1_turn.vec``,
+       bench case ``turn_only_after_waiting``
+     - model tests pass, revision benches pass
+   * - E2
+     - The turn is due and the lower queue's fragment finds no window entry
+       or store room. The symbol is padded although the top queue's fragment
+       fits, so a grant with frames queued can begin with pad, against the
+       11-cycle latency promise.
+     - medium
+     - The pad is kept and the turn stays due. The latency promise states its
+       conditions, a window entry and store room for the fragment that the
+       rules choose, in every revision, and the revisions' differences list
+       the pad.
+     - ``test_blocked_turn_pads_the_symbol``, ``eco1_turn.vec``, bench case
+       ``turn_blocked`` with the pad check that follows the turn rules
+     - model tests pass, revision benches pass
+   * - E3
+     - P1 sees a queue's two oldest frames only. With both cut and not yet
+       freed it cannot tell whether the queue waits, and the hold of
+       ``ufa_eco1`` for any such queue had no bound, since the queue may hold
+       nothing more.
+     - medium
+     - A queue waits when it holds more stored frames than frames cut and not
+       yet freed. The queue writer gives a third-frame bit from its existing
+       count, so P1 knows every waiting queue and the hold for this purpose is
+       gone. Only the base's hold on the chosen queue remains, and it ends
+       with the older frame's last read.
+     - ``test_ninth_opening_goes_to_the_lower_queue``, bench runs
+       ``workload``, ``random`` and ``turn`` on both revisions with the turn
+       tracker, whose short frames cut two frames before the first is freed
+     - model tests pass, revision benches pass
+   * - E4
+     - The replay rule of Fragment opening sends a replay whenever
+       ``12 + L`` fits, so a 16-byte replay opens with 23 bytes left in
+       ``ufa_eco2``.
+     - medium
+     - The rule also needs ``space`` of at least ``OPEN_MIN``. In
+       ``ufa_eco2`` the replay fit test takes ``open_ok``, because a symbol
+       whose first commit waits for the decision lead would carry the replay
+       otherwise.
+     - ``test_replay_is_padded_below_the_minimum``,
+       ``test_symbol_below_the_minimum_is_pad``, ``eco2_tail.vec``, bench
+       case ``tail_small_slot`` under backpressure, which fails on the RTL
+       without the ``open_ok`` term
+     - model tests pass, revision benches pass
+   * - E5
+     - ECO readiness counts while a lower queue "holds a frame" and gives the
+       turn to the "highest non-empty queue". A queue whose last frame is cut
+       but not yet freed is non-empty, so it would keep the run counting or
+       take a turn with nothing to send.
+     - medium
+     - ECO readiness uses the waiting queue, top queue and lower queue of
+       ``eco.rst``.
+     - The model tests of E1 and E3, which use the same definition
+     - model tests pass
+   * - E6
+     - The decision time, P1's evaluation cycle, cannot be seen at the ports,
+       so a bench cannot tell whether a frame stored just before an opening
+       counts, and back-to-back openings were not defined.
+     - medium
+     - A frame whose last beat is transferred at least 40 cycles, plus the
+       cycles with ``mod_ready`` low, before the word holding the opening's
+       first byte waits there. Closer to it the outcome is free. Back-to-back
+       openings are defined, and a frame that waits at an opening waits at
+       every later one until its last fragment.
+     - The bench's turn tracker, which keeps every count that the window
+       allows, in every run of both revisions
+     - revision benches pass
+   * - E7
+     - The requirement counts fragments, and ``eco.rst`` counts new fragments
+       only.
+     - medium
+     - No change. A replay repeats a fragment that was counted, or took its
+       turn, when first sent, and replays go ahead of every queue by the
+       base's rule, so counting them would let retransmissions decide the
+       turn. ``eco.rst`` gives the reason.
+     - ``test_replays_neither_count_nor_clear``, ``eco1_turn.vec``, bench
+       case ``turn_across_replay``
+     - model tests pass, revision benches pass
+   * - E8
+     - ``ufa_eco2`` made sums of 16 to 23 bytes INVALID, which the
+       requirement does not ask for. Their grants became bad grants, and
+       ``ufa_capacity`` changed.
+     - medium
+     - Sums of 16 to 23 bytes stay VALID in every revision, and their
+       symbols are all pad in ``ufa_eco2``. ``ufa_capacity`` is unchanged.
+     - ``test_smallest_capacity``, ``test_symbol_below_the_minimum_is_pad``,
+       ``eco2_tail.vec``, bench cases ``tail_small_slot`` and
+       ``tail_16_byte_slot``
+     - model tests pass, revision benches pass
+   * - E9
+     - ECO readiness gives the 24 bytes as a header, 16 payload bytes and a
+       trailer, which add to 28.
+     - low
+     - A header and 16 bytes of payload and trailer, so a fragment opened
+       with 24 bytes left carries at most 12 payload bytes.
+     - ``test_tail_of_23_24_25_bytes``, bench cases ``tail_23_bytes_left``
+       to ``tail_25_bytes_left``
+     - model tests pass, revision benches pass
+   * - E10
+     - ``interface.rst`` sends a turn due below 24 bytes to the first new
+       fragment of the next symbol, though a replay may come first or the
+       symbol may be the burst's last. ECO readiness placed both changes in
+       one P1 block while ECO 2 changed ``ufa_capacity``, and the Profiles
+       and Egress sections gave the 16-byte minimum without a revision.
+     - low
+     - The turn goes to the next new fragment. With ``ufa_capacity``
+       unchanged both changes sit in the P1 block again, ECO 1 reading one
+       more bit from the queue writer. The 16-byte minimum holds in every
+       revision, as both sections now say.
+     - ``test_tail_with_the_lower_queue_turn``, bench cases
+       ``tail_23_bytes_left_with_turn`` to ``tail_25_bytes_left_with_turn``
+     - model tests pass, revision benches pass
+   * - E11
+     - The clock leaves and scan chains of the new flops were not stated.
+     - low
+     - Each new flop sits on an existing gated leaf of the packer's clock
+       gate that has a free sink and joins the scan chain of its nearest
+       flop, at most one new flop a chain.
+     - ``[frozen]`` clock tree of ``signoff/ufa_eco1.toml`` with the seven
+       flops excepted, and the scan shift simulation through every chain on
+       the ECO layout
+     - open, no ECO layout yet

@@ -8,6 +8,11 @@ registers. The symbol, fragment and header format, the packer's opening rules,
 the profile and retransmit rules and the ring protocol are specified in
 ``plan.rst`` and are not repeated here.
 
+The block is delivered as three revisions, ``ufa``, ``ufa_eco1`` and
+``ufa_eco2``, with the same ports and registers. Everything below holds for
+all three, except where the section Revisions gives a difference. The rules
+of the two late changes are specified in ``eco.rst``.
+
 A transfer on a valid and ready pair takes place at a rising clock edge at
 which both are 1. Byte lane ``k`` of a 64-bit bus is bits ``8k+7:8k``, and lane
 0 carries the first byte. All MAC, scheduler and modulator ports belong to
@@ -129,9 +134,11 @@ Scheduler grant (west)
   synchronized release, in the cycle after every handshake, and while the
   packer is busy (``STATUS.packer_busy``).
 - A served grant's first payload word is transferred at most 11 cycles after
-  its handshake, with a frame queued and ``mod_ready`` high, counted as in
-  ``plan.rst`` (Grant latency). Its burst carries exactly ``count`` symbols of
-  the slot's capacity.
+  its handshake, counted as in ``plan.rst`` (Grant latency), when these hold
+  from the handshake on: a frame is queued, a window entry is free and the
+  retransmit store has room for the fragment that the opening rules choose,
+  and ``mod_ready`` is high. Otherwise the first symbol may start with pad.
+  The burst carries exactly ``count`` symbols of the slot's capacity.
 - A bad grant (slot not VALID, or count 0) sends nothing and counts in
   ``BAD_GRANTS``. ``sch_grant_ready`` returns to 1 within three cycles of its
   handshake.
@@ -358,8 +365,8 @@ registers read 0.
    * - 0x00
      - ``ID``
      - RO
-     - [31:0] block identifier
-     - 0x55FA0100
+     - [31:8] block identifier 0x55FA01, [7:0] revision
+     - 0x55FA0100 (``ufa``)
    * - 0x01
      - ``CTRL``
      - RW
@@ -460,6 +467,10 @@ registers read 0.
 Field details
 -------------
 
+``ID``
+  Bits 7:0 give the revision: 0x00 ``ufa``, 0x01 ``ufa_eco1``, 0x02
+  ``ufa_eco2``. The value is fixed in each netlist.
+
 ``CTRL.writer_enable``
   Takes effect at the next frame boundary (after a beat with ``mac_tlast``,
   or at once while the post-reset discard runs). ``STATUS.writer_active``
@@ -474,7 +485,7 @@ Field details
   A bit is set by its event and cleared by writing 1 to it. An event in the
   cycle of the clearing write leaves the bit set. ``slot0_error`` and
   ``slot1_error`` are set by a commit whose sum finds a code above 10 or a
-  capacity below 16 bytes.
+  capacity below 16 bytes, in every revision.
 
 ``REGIONq``
   A write is accepted only while ``STATUS.writer_active`` is 0, no queue
@@ -521,6 +532,87 @@ Counters
   ``LOST`` at each release as lost. Fragments lost on one tick are counted one
   a cycle, and the count is exact. A read returns the value of one core
   cycle, before or after an increment in that cycle.
+
+
+Revisions
+=========
+
+The revisions keep every port, pin, timing budget and register address of the
+base. They differ only in the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Item
+     - ``ufa``
+     - ``ufa_eco1``
+     - ``ufa_eco2``
+   * - ``ID``
+     - 0x55FA0100
+     - 0x55FA0101
+     - 0x55FA0102
+   * - Queue of each new fragment (header priority field)
+     - Top queue
+     - Top queue, and the highest lower queue after a run of 8 of the top
+       queue
+     - As ``ufa_eco1``
+   * - Fewest bytes left in a symbol at which a fragment or replay starts
+     - 13
+     - 13
+     - 24
+   * - Symbol of a slot of 16 to 23 bytes
+     - Carries fragments
+     - Carries fragments
+     - All pad
+   * - Pad with a frame waiting and room for a fragment of the top queue
+     - Never
+     - When the turn is due and the turn fragment has no window entry or
+       store room
+     - As ``ufa_eco1``, and below 24 bytes left
+
+The capacities that a commit makes VALID are 16 to 640 bytes in every
+revision. No register enables or disables a change, and the count of ECO 1
+cannot be read. The top queue, the lower queues and the count are defined in
+``eco.rst`` (Terms and ECO 1).
+
+``ufa_eco1``
+------------
+
+- At the egress, after eight consecutive new fragments from the top queue
+  while a lower queue waits, the next new fragment comes from the highest
+  lower queue. The count carries over symbols and grants. Replays, pads,
+  bad grants and register accesses leave it unchanged, and core reset clears
+  it.
+- The count is of the present top queue only. When another queue is the top
+  queue at an opening, because the top queue ran empty or a higher queue
+  stored a frame, its fragment starts a new run at 1.
+- A frame counts as waiting at an opening when its last beat is transferred
+  at least 40 cycles, plus one for every cycle with ``mod_ready`` low, before
+  the egress word that holds the opening's first byte. Closer to it the
+  outcome is free (``eco.rst``, Decision time at the ports).
+- A replay that is pending when the turn is due goes first, and the turn goes
+  to the next new fragment.
+- When the turn is due and the lower queue's fragment finds no window entry
+  or too little store room, the symbol is padded although the top queue's
+  fragment would fit. The turn stays due. The grant latency then holds only
+  under the conditions of Scheduler grant.
+- ``FRAGMENTS`` counts a turn fragment like any new fragment.
+
+``ufa_eco2``
+------------
+
+- At the egress no header starts with fewer than 24 bytes left in its symbol,
+  counted in bytes up to the slot capacity. From the first position with
+  fewer than 24 bytes left the symbol is zero pad, also while frames or a
+  fitting replay wait.
+- A fragment that starts with exactly 24 bytes left carries at most 12
+  payload bytes. A frame's last fragment can still carry a single byte.
+- A slot of 16 to 23 bytes is VALID as in the base. Each symbol of a grant
+  on it is all zero pad, with frames and replays waiting, and the grant
+  counts in ``GRANTS``. The slot still sets ``FRAG_LIMIT``.
+- The lower-queue turn of ``ufa_eco1`` is kept. A turn that is due when fewer
+  than 24 bytes are left goes to the next new fragment.
 
 
 Where requests meet
@@ -578,6 +670,14 @@ Where requests meet
        The order is free when a pop frees a descriptor, or words of the
        region, in the cycle of another frame's last beat or word. The freed
        room may or may not count for that frame.
+   * - A frame's last beat against an opening (``ufa_eco1``, ``ufa_eco2``)
+     - The frame waits at the opening when its last beat is transferred at
+       least 40 cycles, plus the cycles with ``mod_ready`` low, before the
+       word holding the opening's first byte. Closer to it, whether it waits
+       there, and so whether a run counts or a turn is due, is free. Once it
+       waits at an opening it waits at every later one until its last
+       fragment, so of two back-to-back openings it may count for the
+       second only, for both, or for neither.
    * - Region register against traffic
      - The write is refused and sets ``ERROR.region_refused`` unless the
        writer is disabled, every queue is empty and no frame-buffer read is in

@@ -51,6 +51,13 @@ REG_FRAGMENTS = 0x14
 REG_GRANTS = 0x15
 ID_VALUE = 0x55FA0100
 
+# revision: lower-queue turn, opening minimum, smallest valid capacity, ID bits 7:0
+REVISIONS = {
+    "base": (False, OPEN_MIN_BASE, CAPACITY_MIN, 0x00),
+    "eco1": (True, OPEN_MIN_BASE, CAPACITY_MIN, 0x01),
+    "eco2": (True, OPEN_MIN_ECO2, CAPACITY_MIN, 0x02),
+}
+
 COUNTER_REGISTERS = {
     REG_DROPS: "drops",
     REG_BAD_GRANTS: "bad_grants",
@@ -201,10 +208,12 @@ class Counters:
 
 # MODEL
 class UfaModel:
-    def __init__(self, window=128, open_min=OPEN_MIN_BASE, eco1=False):
+    def __init__(self, window=128, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}, expected one of {', '.join(REVISIONS)}")
         self.window = window
-        self.open_min = open_min
-        self.eco1 = eco1
+        self.revision = revision
+        self.lower_turn, self.open_min, self.capacity_min, self.id_revision = REVISIONS[revision]
         self.reset()
 
     def reset(self):
@@ -235,8 +244,9 @@ class UfaModel:
         self.oldest = 0
         self.next_sequence = 0
 
-        # packer
+        # packer, run of the lower-queue turn: count and the top queue that it counts
         self.streak = 0
+        self.streak_queue = 0
 
     # REGISTERS
     def write(self, address, data):
@@ -261,7 +271,7 @@ class UfaModel:
 
     def read(self, address):
         if address == REG_ID:
-            return ID_VALUE
+            return ID_VALUE | self.id_revision
         if address == REG_CTRL:
             return self.writer_enable
         if address == REG_STATUS:
@@ -341,7 +351,7 @@ class UfaModel:
         other = self.slots[1 - slot_index]
 
         # failed sum
-        if not codes_ok or capacity < CAPACITY_MIN:
+        if not codes_ok or capacity < self.capacity_min:
             slot.state = INVALID
             slot.capacity = capacity
             self.error |= 2 << slot_index
@@ -433,22 +443,26 @@ class UfaModel:
                     self._want_replay(entry)
 
     # PACKER
+    # A queue waits while it holds a frame with bytes that no new fragment has carried.
     def _choose_queue(self):
         waiting = [q for q in reversed(range(QUEUE_COUNT)) if self.queues[q]]
         if not waiting:
-            return None, self.streak
+            return None, self.streak, self.streak_queue
         top = waiting[0]
         lower = waiting[1:]
-        if not self.eco1 or not lower:
-            return top, 0
-        if self.streak >= ECO1_STREAK:
-            return lower[0], 0
-        return top, self.streak + 1
+        if not self.lower_turn or not lower:
+            return top, 0, top
+
+        # the run counts only fragments of the present top queue
+        streak = self.streak if self.streak_queue == top else 0
+        if streak == ECO1_STREAK:
+            return lower[0], 0, top
+        return top, streak + 1, top
 
     def _open_fragment(self, space):
-        if space < self.open_min or not self.window_free():
+        if not self.window_free():
             return None
-        queue, streak = self._choose_queue()
+        queue, streak, streak_queue = self._choose_queue()
         if queue is None:
             return None
 
@@ -459,6 +473,7 @@ class UfaModel:
 
         # open
         self.streak = streak
+        self.streak_queue = streak_queue
         payload = frame.data[frame.sent:frame.sent + length]
         last = int(frame.sent + length == len(frame.data))
         fragment = build_fragment(self.next_sequence % SEQUENCE_MODULUS, frame.frame_id,
@@ -480,6 +495,10 @@ class UfaModel:
             while replay is not None and OVERHEAD + replay.length > self.largest_valid_capacity():
                 self._release(replay, lost=True)
                 replay = self.oldest_pending()
+
+            # below the opening minimum the rest is pad, replays included
+            if space < self.open_min:
+                break
 
             if replay is not None and OVERHEAD + replay.length <= space:
                 symbol += replay.fragment
@@ -577,14 +596,13 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Check vector files against the reference model.")
     parser.add_argument("files", nargs="+")
     parser.add_argument("--window", type=int, default=128)
-    parser.add_argument("--open-min", type=int, default=OPEN_MIN_BASE)
-    parser.add_argument("--eco1", action="store_true")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="base")
     arguments = parser.parse_args()
 
     failed = 0
     for path in arguments.files:
         with open(path) as handle:
-            model = UfaModel(arguments.window, arguments.open_min, arguments.eco1)
+            model = UfaModel(arguments.window, arguments.revision)
             problems = run_vectors(handle.readlines(), model)
         print(f"{path}: {'PASS' if not problems else 'FAIL'}")
         for problem in problems[:20]:

@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-from ufa_model import OVERHEAD, HEADER_BYTES, TRAILER_BYTES, crc32, unpack_header, symbol_words
+from ufa_model import OVERHEAD, HEADER_BYTES, TRAILER_BYTES, OPEN_MIN_BASE, crc32, unpack_header, symbol_words
 
 
 @dataclass
@@ -24,7 +24,8 @@ class PartialFrame:
 
 
 class Receiver:
-    def __init__(self):
+    def __init__(self, open_min=OPEN_MIN_BASE):
+        self.open_min = open_min
         self.symbols = 0
         self.fragments = []
         self.sequences = []
@@ -72,6 +73,8 @@ class Receiver:
             if not fields["crc_ok"] or length == 0 or OVERHEAD + length > len(data) - position:
                 break
 
+            if len(data) - position < self.open_min:
+                self.error(f"fragment at byte {position} opened with {len(data) - position} bytes left")
             end = position + OVERHEAD + length
             payload = data[position + HEADER_BYTES:end - TRAILER_BYTES]
             trailer = int.from_bytes(data[end - TRAILER_BYTES:end], "little")
