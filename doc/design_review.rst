@@ -368,3 +368,48 @@ tests are in ``tests/test_model.py``, and their bench cases are the runs
        flops excepted, and the scan shift simulation through every chain on
        the ECO layout
      - open, no ECO layout yet
+
+Surviving mutants
+=================
+
+Two of the twenty control mutants survive every bench run (run
+``func_items2``, ``signoff run signoff/ufa.toml --only mutants``: 30 of 30
+caught in all, 18 of 20 in control). Each was built into a copy of the RTL
+and run through all bench runs, which gave cycle-identical ``mod_*``,
+``sch_grant_ready`` and ``sch_ack_ready``. The arguments below are reasoning
+from the RTL, not proofs. A formal check of the first ran out of time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no test written from the specification can kill it
+   * - 100
+     - ``padding`` held at 0 in ``head_new`` of ``ufa_packer_emit.sv``
+       (line 90)
+     - ``padding`` is set only after a new fragment that closes its symbol
+       and lasts until ``symbol_last``, at most two issues, with the closing
+       record at the head and ``index`` at 0. There ``item1_buffered``,
+       ``buffer_use``, ``check_item1_valid``, ``check_update1``,
+       ``check_final1`` and the trailer flags are all blocked by
+       ``head_pad`` or by ``index`` being 0, so the window, ``crc_final``
+       and the trailer are unchanged. The mutant's ``check_start1`` reloads
+       ``crc_state`` and ``previous_item``, which every later fragment
+       reloads before use, and ``write1`` writes the same header again to
+       the store word that already holds it. The extra write can hold back
+       one replay read by one cycle, which the 10-item buffer absorbs. We
+       take it as equivalent at the ports.
+   * - 108
+     - ``active`` held at 0 in ``ufa_ack_pipe.sv`` (line 224)
+     - It only removes ``record_valid || masks_valid`` from the retransmit
+       gate's enable. While the window holds an entry the gate is open
+       anyway, and with the window empty every entry is free, so a record
+       taken then changes nothing. The one lasting difference is fewer
+       gated edges while idle, which can move the timeout scan's phase by
+       one block at ``WINDOW`` 64, so a timed-out entry turns pending one
+       cycle earlier or later. The specification allows a timeout to be
+       seen within ``WINDOW``/32 cycles, so this is not equivalent cycle
+       for cycle but no test from the specification can tell the two
+       apart. It stays listed.
