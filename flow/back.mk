@@ -1,24 +1,30 @@
 # CLOCK TREE SETTINGS
+# Sinks of one leaf clock gate are split into groups no wider or taller than this, each with its own copy of the
+# gate. It stays under the shortest macro side (rt0 and rt1, 191 um) plus halos, so no group spans a macro.
+export CLOCK_GATE_SPAN        = 180
+# and hold no more sinks than this, so that each gate's subtree has the same two levels below the gate
+export CLOCK_GATE_SINKS       = 24
 export SRAM_CLOCK_LEAD        = 0.3
-# The tree builder's padding is trimmed down to this latency, which leaves 0.2 ns under the 2.7 ns limit for routing
-export CLOCK_LATENCY_TARGET   = 2.5
+# The tree builder's padding is trimmed down to this latency. Extraction adds 0.15 to 0.3 ns to the placement
+# estimate (run gate_copies), so this leaves the 2.7 ns limit about that much.
+export CLOCK_LATENCY_TARGET   = 2.4
 
 # ROUTING SETTINGS
 # Detailed routing starts within this setup miss at global route; the routed ECO mends the rest
-export ROUTE_SETUP_MISS_LIMIT = 0.5
+export ROUTE_SETUP_MISS_LIMIT = 0.1
 export ROUTE_HOLD_MISS_LIMIT  = 0.05
+# Setup is repaired at global route to this margin, ahead of what detailed routing and extraction change
+export ROUTE_SETUP_MARGIN     = 0.1
 export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ROUTED ECO SETTINGS
-# Sinks within this much of the earliest clock sink leave 80 ps of the 0.6 ns skew limit for the ECO's own wires
-export CLOCK_SKEW_BUDGET      = 0.52
 # An SRAM input that misses hold by more than this gets a delay cell ahead of the resizer's repair
 export SRAM_DELAY_CELL_NS     = 0.3
 export ECO_HOLD_MARGIN        = 0.05
-# Each round routes the whole block again in detail, about half an hour at eight threads
-export ECO_ROUNDS             = 2
-BACK_SETTINGS := SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT RCX_RULES
-ECO_SETTINGS := CLOCK_SKEW_BUDGET SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
+# Rounds stop early once one gains nothing on setup, hold, slew or load
+export ECO_ROUNDS             = 3
+BACK_SETTINGS := CLOCK_GATE_SPAN CLOCK_GATE_SINKS SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT ROUTE_SETUP_MARGIN RCX_RULES
+ECO_SETTINGS := SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
 BACK_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS)'
 ECO_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS)'
 BACK_COMMON := $(TCL_COMMON) flow/scripts/parasitics.tcl
@@ -28,7 +34,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift cts clock-tree route eco finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -51,11 +57,18 @@ scan-shift: stitch
 	  ! python3 scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/stitch.v --chains $(FLOW_BUILD)/scan_chains_swapped.txt \
 	    --work $(FLOW_BUILD)/scan_shift_swapped'
 
+# CLOCK GATE COPIES
+gates: stitch
+	INPUT_DB=$(FLOW_BUILD)/stitch.odb STAGE_DB=$(FLOW_BUILD)/gates.odb \
+	  $(BACK_STAGE) $(FLOW_BUILD)/gates.stamp --log $(FLOW_BUILD)/gates.log \
+	  --inputs $(FLOW_BUILD)/stitch.odb flow/scripts/clock_gates.tcl $(TCL_COMMON) $(CONSTRAINTS) \
+	  --outputs $(FLOW_BUILD)/gates.odb -- $(OPENROAD) flow/scripts/clock_gates.tcl
+
 # CLOCK TREE
-cts: stitch
-	INPUT_DB=$(FLOW_BUILD)/stitch.odb STAGE_DB=$(FLOW_BUILD)/cts.odb \
+cts: gates
+	INPUT_DB=$(FLOW_BUILD)/gates.odb STAGE_DB=$(FLOW_BUILD)/cts.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/cts.stamp --log $(FLOW_BUILD)/cts.log \
-	  --inputs $(FLOW_BUILD)/stitch.odb flow/scripts/cts.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/gates.odb flow/scripts/cts.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/cts.odb -- $(OPENROAD) flow/scripts/cts.tcl
 
 # The stitched database has no tree yet, so the check must fail on it
@@ -82,7 +95,7 @@ eco: route
 	INPUT_DB=$(FLOW_BUILD)/route.odb STAGE_DB=$(FLOW_BUILD)/eco.odb CONGESTION_REPORT=$(FLOW_BUILD)/eco_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/eco_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/eco_antennas.rpt \
 	  $(ECO_STAGE) $(FLOW_BUILD)/eco.stamp --log $(FLOW_BUILD)/eco.log \
-	  --inputs $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/eco.odb -- $(OPENROAD) flow/scripts/eco.tcl
 
 # FINAL DATABASE AND HAND-OFF VIEWS

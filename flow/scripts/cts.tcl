@@ -27,29 +27,6 @@ proc report_stage {label} {
         $label [slack_ns slow max] [tns_ns slow max] [slack_ns fast max] [slack_ns slow min] [slack_ns fast min]]
 }
 
-# Clock nets of core_clk that no gate stops, from the port through buffers and inverters
-proc free_clock_nets {} {
-    set block [ord::get_db_block]
-    set nets [list [[$block findBTerm core_clk] getNet]]
-    set found {}
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} continue
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-
 # SRAM CLOCK PINS
 # The macros' clock pins are taken off the net while the tree is built and hung on an earlier tap afterwards
 set clock_pin [$block findBTerm core_clk]
@@ -265,6 +242,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # EARLY SRAM CLOCK
+# The macros are clocked from a branch of their own off the clock port: one buffer beside each macro's clock pins,
+# all hung on one root buffer at the port, long wires buffered. Delay cells in front of each macro's buffer then
+# set its pins at the target lead ahead of the registers' mean latency.
 set sum 0.0
 set count 0
 foreach entry [register_latencies] {
@@ -275,117 +255,99 @@ set register_latency [expr {$sum / $count}]
 set sram_target [expr {$register_latency - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "Mean register latency %.3f ns over %d clock pins, SRAM target %.3f ns" $register_latency $count $sram_target]
 
-set taps {}
-foreach net [free_clock_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lappend taps $driver
-}
-proc tap_arrival {tap} {
-    return [get_property [get_pins "[[$tap getInst] getName]/[[$tap getMTerm] getName]"] arrival_max_rise]
+proc place_cell {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
 }
 
-proc sram_arrival {iterm} {
-    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-# Each macro clock pin gets a buffer of its own beside it, so that the pin sees a sharp edge. The buffer is
-# driven from the latest tap of the free tree that still lands it no more than 30 ps late, looked for within
-# 250 um, then 500 and 1000 um and then anywhere. The buffer is taken as 0.1 ns plus 0.2 ps for each um of
-# wire from its tap, and the wire's share is then measured twice on the choice made.
-set wire_delay [dict create]
-set sram_pin [dict create]
-set sram_buffers {}
-set index 0
-foreach iterm $sram_clocks {
-    lassign [pin_center $iterm] pin_x pin_y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "sram_clock_buffer_$index"]
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_$index"]
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    lappend sram_buffers $buffer
-    dict set sram_pin $buffer $iterm
-    dict set wire_delay $buffer 0.0002
-    incr index
-}
-foreach pass {estimate measure measure} {
-    foreach buffer $sram_buffers {
-        set input [$buffer findITerm A]
-        lassign [pin_center $input] pin_x pin_y
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        set best ""
-        foreach radius {250 500 1000 1e9} {
-            set best_lead 1e9
-            foreach tap $taps {
-                if {[llength [[$tap getNet] getITerms]] >= 8} continue
-                lassign [pin_center $tap] tap_x tap_y
-                set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
-                if {$distance > $radius} continue
-                set delay [expr {0.1 + [dict get $wire_delay $buffer] * $distance}]
-                set lead [expr {$sram_target - [tap_arrival $tap] - $delay}]
-                if {$lead >= -0.03 && $lead < $best_lead} {
-                    set best_lead $lead
-                    set best $tap
-                }
-            }
-            if {$best ne ""} break
-        }
-        $input connect [$best getNet]
-    }
-    estimate_parasitics -placement
-    foreach buffer $sram_buffers {
-        set tap [[[$buffer findITerm A] getNet] getFirstOutput]
-        lassign [pin_center [$buffer findITerm A]] pin_x pin_y
-        lassign [pin_center $tap] tap_x tap_y
-        set distance [expr {max(1.0, double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu)}]
-        set measured [expr {[sram_arrival [dict get $sram_pin $buffer]] - [tap_arrival $tap]}]
-        dict set wire_delay $buffer [expr {max(0.0, $measured - 0.1) / $distance}]
-    }
+    return $net
 }
 
-# A macro still early by over 50 ps gets a slower cell for its buffer, whichever lands nearest the target,
-# and a delay cell ahead of it where even the slowest one is early
-foreach buffer $sram_buffers {
-    set pin [dict get $sram_pin $buffer]
-    for {set stage 0} {$stage < 3 && [sram_arrival $pin] < $sram_target - 0.05} {incr stage} {
-        set best_master [[$buffer getMaster] getName]
-        set best_error [expr {abs([sram_arrival $pin] - $sram_target)}]
-        foreach master {sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-            replace_cell [$buffer getName] $master
-            set error [expr {abs([sram_arrival $pin] - $sram_target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best_master $master
+set port_box [[lindex [$clock_pin getBPins] 0] getBBox]
+set sram_root [place_cell sg13g2_buf_16 sram_clock_root [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {[[$block getCoreArea] yMin] + 5 * $dbu}]]
+[$sram_root findITerm A] connect [$clock_pin getNet]
+set root_net [clock_net sram_clock_root_net]
+[$sram_root findITerm X] connect $root_net
+
+set macro_pins [dict create]
+foreach iterm $sram_clocks {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set sram_buffers {}
+dict for {macro pins} $macro_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [pin_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name "sram_clock_buffer_[lindex [split $macro .] 0]"
+    set buffer [place_cell sg13g2_buf_8 $name [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    set net [clock_net "${name}_net"]
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    lappend sram_buffers [list $buffer $pins]
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+estimate_parasitics -placement
+
+proc pins_arrival {pins} {
+    set latest 0.0
+    foreach iterm $pins {
+        set latest [expr {max($latest, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# Slowest cell first; a cell that lands more than 30 ps late is taken out again and the next faster one tried
+set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set delay_cells 0
+foreach entry $sram_buffers {
+    lassign $entry buffer pins
+    lassign [$buffer getLocation] x y
+    foreach master $delay_masters {
+        while {[pins_arrival $pins] < $sram_target - 0.03} {
+            set input [$buffer findITerm A]
+            set feed [$input getNet]
+            set delay [place_cell $master "sram_clock_delay_$delay_cells" $x $y]
+            set net [clock_net "sram_clock_delay_${delay_cells}_net"]
+            $input disconnect
+            [$delay findITerm A] connect $feed
+            [$delay findITerm X] connect $net
+            $input connect $net
+            estimate_parasitics -placement
+            if {[pins_arrival $pins] > $sram_target + 0.03} {
+                $input disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $net
+                $input connect $feed
+                estimate_parasitics -placement
+                break
             }
+            incr delay_cells
         }
-        replace_cell [$buffer getName] $best_master
-        if {[sram_arrival $pin] >= $sram_target - 0.05} break
-        set input [$buffer findITerm A]
-        set tap_net [$input getNet]
-        lassign [pin_center $input] x y
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] "[$buffer getName]_delay_$stage"]
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "[$buffer getName]_delayed_$stage"]
-        $net setSigType CLOCK
-        $input disconnect
-        $input connect $net
-        [$delay findITerm X] connect $net
-        [$delay findITerm A] connect $tap_net
-        replace_cell [$buffer getName] sg13g2_buf_8
-        estimate_parasitics -placement
     }
 }
+puts "SRAM clock delay cells: $delay_cells"
+detailed_placement
 estimate_parasitics -placement
 foreach iterm $sram_clocks {
-    puts [format "SRAM clock %-24s %.3f ns, %.3f ns ahead of the registers" \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [sram_arrival $iterm] \
-        [expr {$register_latency - [sram_arrival $iterm]}]]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    puts [format "SRAM clock %-24s %.3f ns, %.3f ns ahead of the registers" $name $arrival [expr {$register_latency - $arrival}]]
 }
 
 # CONSTRAINTS AFTER THE TREE

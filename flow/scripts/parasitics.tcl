@@ -69,3 +69,22 @@ proc scale_spef {source target scale} {
     close $input
     close $output
 }
+
+# Extraction rewrites the stored wires and drops the router's patches, after which a detailed route in the same
+# session reads 555,153 violations. A session that routes again extracts in a child process from its written
+# database and reads the corners' SPEF back.
+proc extract_in_child {db spef corners} {
+    set ::env(EXTRACT_DB) $db
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_CORNERS) $corners
+    exec openroad -no_init -no_splash -threads [sta::thread_count] -exit $::env(FLOW_SCRIPTS)/extract.tcl \
+        > [file rootname $spef]_extract.log 2>@1
+    foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+        set scaled "[file rootname $spef]_$corner.spef"
+        if {[llength $corners]} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+    }
+}

@@ -14,6 +14,29 @@ proc tns_ns {scene min_max} {
     return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $min_max] * 1e9}]
 }
 
+# Every core_clk sink, SRAM clock pins included, on the current parasitics
+proc report_tree {label} {
+    set sinks {}
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+            lappend sinks [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                set name "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend sinks [list $name [get_property [get_pins $name] arrival_max_rise]]
+            }
+        }
+    }
+    set sinks [lsort -real -index 1 $sinks]
+    puts [format "TREE %-12s sinks %d min %.3f (%s) max %.3f (%s) skew %.3f ns" $label [llength $sinks] \
+        [lindex $sinks 0 1] [lindex $sinks 0 0] [lindex $sinks end 1] [lindex $sinks end 0] \
+        [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]]
+}
+
 proc report_stage {label} {
     puts [format "TIMING %-12s setup slow %7.3f tns %9.2f  setup fast %7.3f  hold slow %7.3f  hold fast %7.3f" \
         $label [slack_ns slow max] [tns_ns slow max] [slack_ns fast max] [slack_ns slow min] [slack_ns fast min]]
@@ -40,6 +63,7 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT) -verbose
 estimate_parasitics -global_routing
 report_stage global_route
+report_tree global_route
 
 # REPAIR ON ROUTED PARASITICS
 # Each repair is legalised and its nets routed again incrementally
@@ -48,7 +72,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -66,10 +90,18 @@ if {$setup_miss > $::env(ROUTE_SETUP_MISS_LIMIT) || $hold_miss > $::env(ROUTE_HO
 }
 
 # ANTENNAS
+# Diodes load their nets, so slew, load and setup are repaired once more on the routed estimate
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 estimate_parasitics -global_routing
 report_stage antennas
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
+estimate_parasitics -global_routing
+report_stage antenna_repair
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
