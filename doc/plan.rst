@@ -1128,7 +1128,7 @@ Clocking
    * - ``core_clk`` skew, every sink with SRAM clock pins
      - at most 0.6 ns
    * - SRAM clock pins
-     - 0.3 ns ahead of the registers beside them
+     - 0.3 ns ahead of the registers' mean latency
    * - Sinks per leaf cluster
      - at most 6
 
@@ -1167,6 +1167,33 @@ enable, such as descriptor entries. They use the same kit cell,
 ``scan_en`` in its wrapper, and an inferred gate's ``SCE`` is tied low by
 synthesis and joined to ``scan_en`` at scan insertion. Every gated clock
 therefore runs during shift.
+
+Synthesis gives one gate to each enable, however far apart its registers
+are placed. One such gate served registers in both frame-buffer channels,
+and its routed output ran round ``fb1`` and ``fb2`` (run ``second_pass``).
+Before the tree is built, the sinks of each inferred gate are therefore split
+into groups no wider or taller than 180 um and of at most 24 sinks, and each
+group gets its own copy of the gate at its centre. The span stays below the
+shortest macro side (191 um), so no group holds sinks on both sides of a
+macro, and the sink limit keeps two buffer levels below each copy. The
+coarse gates are not copied.
+
+The SRAM clock pins are taken off the net while the tree is built. They then
+get a branch of their own from the clock port: a root buffer at the port,
+repeaters every 400 um up the centre band and along each macro's channel,
+one buffer beside each macro's clock pins, and delay cells in front of that
+buffer until the pins land within 30 ps of their target.
+
+SRAM clock lead
+---------------
+
+The lead of the SRAM clock pins ahead of the registers' mean latency is
+0.3 ns. It is set by the frame-buffer read paths, which had the least
+setup margin of any SRAM path in run ``second_pass`` (-0.073 ns from
+``fb0`` at a lead of 0.28 ns), and it saves hold cells at every SRAM input
+(186 to 221 delay cells with it, against the 410 candidates of the hold
+budget above). The skew limit counts the SRAM pins, so with the lead the
+registers must lie within 0.3 ns above their mean for the 0.6 ns limit.
 
 
 Scan

@@ -1,13 +1,13 @@
 # REVISIONS
 # Each revision is the RTL of its start with its patches applied in order, and its layout is an ECO on the start's
-# final database. A start other than ufa is another revision built here.
+# final database. ECO 2 starts from ufa_eco1, so that each ECO's disturbance is its own.
 ECO_REVISIONS ?= ufa_eco1 ufa_eco2
 ECO_BUILD ?= build
 ufa_eco1_PATCHES ?= eco/ufa_eco1.patch
 ufa_eco1_START ?= ufa
 ufa_eco2_PATCHES ?= eco/ufa_eco1.patch eco/ufa_eco2.patch
-ufa_eco2_START ?= ufa
-# At most this many cells added or moved, or the routed stage fails after writing its database
+ufa_eco2_START ?= ufa_eco1
+# At most this many cells added or moved; the routed stage reports a revision over it, and sign-off fails it
 export ECO_INSTANCE_LIMIT = 300
 ECO_APPLY_STAGE = python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS) ECO_INSTANCE_LIMIT'
 

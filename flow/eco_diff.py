@@ -79,6 +79,7 @@ class Netlist:
         self.widths = {}
         self.inputs = []
         self.outputs = []
+        self.wires = []
         self.cells = {}
         self.alias = {}
         self.read(path)
@@ -124,7 +125,9 @@ class Netlist:
                 name = unescape(match.group(5))
                 if match.group(2):
                     self.widths[name] = (int(match.group(3)), int(match.group(4)))
-                if match.group(1) != "wire":
+                if match.group(1) == "wire":
+                    self.wires.append(name)
+                else:
                     (self.inputs if match.group(1) == "input" else self.outputs).append(name)
                     if match.group(1) == "inout":
                         raise PatchError(f"{path}: inout port {name}")
@@ -260,9 +263,9 @@ def compile_function(text, inputs):
 # NET IDENTITY
 # Each net gets a structure number, shared by both netlists, so equal numbers mean equal gates from equal inputs,
 # and a signature from random simulation of its function. Registers, macros and ports are sources named by
-# instance and get the same random values in both netlists; buffers pass their input on. Synthesis maps unchanged
-# logic differently once anything changes, so nets are matched by signature, and structure only picks among
-# equal signatures. Equal signatures are no proof: the revision's equivalence check is.
+# instance and get the same random values in both netlists; buffers pass their input on.
+# Synthesis maps unchanged logic differently once anything changes, so nets are matched by signature, and
+# structure only picks among equal signatures. Equal signatures are no proof: the revision's equivalence check is.
 PATTERNS = 8192
 
 
@@ -314,10 +317,11 @@ class Identity:
 
 
 class Cones:
-    def __init__(self, netlist, identity, clock_nets):
+    def __init__(self, netlist, identity, clock_nets, overrides=None):
         self.netlist = netlist
         self.identity = identity
         self.clock_nets = clock_nets
+        self.overrides = overrides or {}
         self.structure = {}
         self.signature = {}
 
@@ -362,16 +366,17 @@ class Cones:
                 self.structure[top] = self.identity.intern(key)
                 self.signature[top] = source_signature(key)
                 continue
+            if source in self.overrides:
+                self.structure[top], self.signature[top] = self.overrides[source]
+                continue
             name, pin = source
-            master, pins = self.netlist.cells[name]
             kind = self.netlist.kind(name)
             if kind != "gate":
                 key = (kind, name, pin)
                 self.structure[top] = self.identity.intern(key)
                 self.signature[top] = source_signature(key)
                 continue
-            inputs = sorted((input_pin, bit) for input_pin, bit in pins.items()
-                            if self.netlist.direction(master, input_pin) != "output")
+            inputs = self.gate_inputs(name)
             missing = [bit for _, bit in inputs if bit not in self.structure]
             if missing:
                 if expanded:
@@ -383,14 +388,32 @@ class Cones:
                         raise PatchError(f"{self.netlist.path}: combinational loop through {name}")
                     stack.append((child, False))
                 continue
-            numbers = [(input_pin, self.structure[bit]) for input_pin, bit in inputs]
-            if SYMMETRIC.match(master):
-                numbers = sorted(number for _, number in numbers)
-            self.structure[top] = self.identity.intern((master, pin, tuple(numbers)))
-            function = self.identity.function(self.netlist.library, master, pin, [input_pin for input_pin, _ in inputs])
-            self.signature[top] = function([self.signature[bit] for _, bit in inputs], MASK)
+            self.structure[top], self.signature[top] = self.evaluate(name, pin)
             visiting.discard(top)
         return self.signature[wanted]
+
+    def gate_inputs(self, name):
+        master, pins = self.netlist.cells[name]
+        return sorted((input_pin, bit) for input_pin, bit in pins.items()
+                      if self.netlist.direction(master, input_pin) != "output")
+
+    def evaluate(self, name, pin):
+        """Structure number and signature of a gate output from those of its inputs."""
+        master = self.netlist.cells[name][0]
+        inputs = self.gate_inputs(name)
+        numbers = [(input_pin, self.structure[bit]) for input_pin, bit in inputs]
+        if SYMMETRIC.match(master):
+            numbers = sorted(number for _, number in numbers)
+        structure = self.identity.intern((master, pin, tuple(numbers)))
+        function = self.identity.function(self.netlist.library, master, pin, [input_pin for input_pin, _ in inputs])
+        return structure, function([self.signature[bit] for _, bit in inputs], MASK)
+
+    def driver_function(self, bit):
+        """Structure number and signature of the gate behind a net, whatever value the net is given."""
+        name, pin = self.source(bit)
+        for _, input_bit in self.gate_inputs(name):
+            self.of(input_bit)
+        return self.evaluate(name, pin)
 
 
 # CLOCKS
@@ -443,16 +466,17 @@ def gate_sinks(netlist, sources):
 
 
 # Gates that synthesis names (RTL wrappers) keep their names; an inferred gate is paired with the base gate that
-# shares the most registers, or else the one with the same enable.
+# shares the most registers, or else the one with the same enable. Where several claim one base gate, the one
+# sharing the most registers keeps it. Any pairing is safe, since paired enables are compared as endpoints.
 def match_gates(base, new, base_sources, new_sources, base_cones, new_cones):
     base_sinks = gate_sinks(base, base_sources)
     new_sinks = gate_sinks(new, new_sources)
     base_gates = [name for name in base.cells if base.kind(name) == "clock_gate"]
     new_gates = [name for name in new.cells if new.kind(name) == "clock_gate"]
-    pairs = {}
+    claims = defaultdict(list)
     for gate in new_gates:
         if gate in base.cells and not re.fullmatch(r"_\d+_", gate):
-            pairs[gate] = gate
+            claims[gate].append((1 << 30, gate))
             continue
         owners = {}
         for candidate in base_gates:
@@ -460,19 +484,27 @@ def match_gates(base, new, base_sources, new_sources, base_cones, new_cones):
             if shared:
                 owners[candidate] = shared
         if owners:
-            pairs[gate] = max(sorted(owners), key=lambda candidate: owners[candidate])
+            partner = max(sorted(owners), key=lambda candidate: owners[candidate])
+            claims[partner].append((owners[partner], gate))
             continue
         enable = new_cones.of(new.cells[gate][1]["GATE"])
         equal = [candidate for candidate in base_gates if base_cones.of(base.cells[candidate][1]["GATE"]) == enable]
         if len(equal) == 1:
-            pairs[gate] = equal[0]
-    used = defaultdict(list)
-    for gate, partner in pairs.items():
-        used[partner].append(gate)
-    for partner, gates in used.items():
-        if len(gates) > 1:
-            raise PatchError(f"clock gates {', '.join(sorted(gates))} of the revision all pair with {partner}")
+            claims[equal[0]].append((0, gate))
+    pairs = {}
+    for partner, claimants in claims.items():
+        pairs[max(claimants)[1]] = partner
     return pairs
+
+
+def gate_chain(sources, name):
+    """Clock gates from a register up to its clock port, nearest first."""
+    chain = []
+    driver, _ = sources[(name, "CLK")]
+    while driver != "port":
+        chain.append(driver)
+        driver, _ = sources[(driver, "CLK")]
+    return chain
 
 
 def map_clock(source, pairs, context):
@@ -508,13 +540,341 @@ def endpoint_record(key):
     return {"port": pin} if name == "port" else {"cell": name, "pin": pin}
 
 
+# CUT POINTS
+# A public net that both netlists drive from a gate, under the same name, is a cut candidate. A changed one can
+# take the revision's function in the base: a new cone replaces its driver, and its base loads and buffers stay.
+# Every comparison is then made on the base as patched, with the cut nets carrying the revision's functions, so
+# unchanged RTL below a changed signal matches the base again however synthesis mapped the cone above. A driver
+# that carries two candidate names in either netlist is passed over.
+def glob_pattern(text):
+    return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in text))
+
+
+def cut_candidates(netlist, clock_nets, patterns):
+    probe = Cones(netlist, Identity(), clock_nets)
+    names = defaultdict(list)
+    ports = set(netlist.inputs + netlist.outputs)
+    for wire in netlist.wires:
+        if wire in ports or "$" in wire or re.fullmatch(r"_\d+_", wire):
+            continue
+        if wire in netlist.widths:
+            msb, lsb = netlist.widths[wire]
+            bits = [f"{wire}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1)]
+        else:
+            bits = [wire]
+        for bit in bits:
+            if not any(pattern.fullmatch(bit) for pattern in patterns):
+                continue
+            resolved = netlist.resolve(bit)
+            if resolved in clock_nets or resolved.startswith("1'") or resolved not in netlist.driver:
+                continue
+            source = probe.source(resolved)
+            if source[0] in ("constant", "port") or netlist.kind(source[0]) != "gate":
+                continue
+            names[source].append(bit)
+    return {names_of[0]: source for source, names_of in names.items() if len(names_of) == 1}
+
+
+def gate_inputs(netlist, source):
+    master, pins = netlist.cells[source[0]]
+    for pin, bit in pins.items():
+        if netlist.direction(master, pin) == "output" or bit.startswith("1'"):
+            continue
+        driver = netlist.driver.get(bit)
+        if driver is not None and driver[0] != "port" and netlist.kind(driver[0]) == "gate":
+            yield driver
+
+
+def fan_in_sets(netlist, starts, marked, boundary):
+    """For each start, the marked drivers in its combinational cone, itself left out, up to the boundary.
+    A boundary driver is counted where it is marked, and its own cone is not entered."""
+    found = {source: frozenset() for source in boundary}
+    for start in starts:
+        stack = [(start, False)]
+        while stack:
+            source, expanded = stack.pop()
+            if source in found:
+                continue
+            inputs = list(gate_inputs(netlist, source))
+            if not expanded:
+                stack.append((source, True))
+                stack.extend((driver, False) for driver in inputs if driver not in found)
+                continue
+            result = set()
+            for driver in inputs:
+                result |= found[driver]
+                if driver in marked:
+                    result.add(marked[driver])
+            found[source] = frozenset(result)
+    return found
+
+
+def logic_level(netlist, start):
+    levels = {}
+    stack = [(start, False)]
+    while stack:
+        source, expanded = stack.pop()
+        if source in levels:
+            continue
+        inputs = list(gate_inputs(netlist, source))
+        if not expanded:
+            stack.append((source, True))
+            stack.extend((driver, False) for driver in inputs if driver not in levels)
+            continue
+        levels[source] = 1 + max((levels[driver] for driver in inputs), default=0)
+    return levels[start]
+
+
+# SHADOWS
+# Synthesis often rebuilds a cut net's function inside the logic below it, so that some loads never read the net
+# itself. A base net whose function depends only on the old values of a changed bus is such a copy. Where every
+# endpoint below it has changed anyway, it takes the same function of the bus's new value, from one library cell
+# on the bus's nets.
+SHADOW_WIDTH = 3
+SHADOW_CELL = re.compile(r"sg13g2_(?!dly|antenna|tie|fill|decap|sighold|\w*lgcp)\w+_1$")
+SHADOW_SEARCH = 4000
+
+
+def shadow_cells(library):
+    cells = []
+    for master, cell in library.items():
+        if cell["kind"] != "gate" or not SHADOW_CELL.match(master):
+            continue
+        outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+        inputs = sorted(pin for pin, direction in cell["pins"].items() if direction == "input")
+        if len(outputs) != 1 or not 1 <= len(inputs) <= SHADOW_WIDTH or outputs[0] not in cell.get("functions", {}):
+            continue
+        cells.append((len(inputs), master, inputs, outputs[0]))
+    return sorted(cells)
+
+
+def bus_of(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return match.group(1) if match else name
+
+
+def table_cell(library, identity, cells, table, care, width):
+    """A library cell and an input assignment to bus bits that gives the table on every assignment in care."""
+    import itertools
+    full = (1 << (1 << width)) - 1
+    variables = [sum(1 << value for value in range(1 << width) if value >> bit & 1) for bit in range(width)]
+    for _, master, inputs, output in cells:
+        function = identity.function(library, master, output, inputs)
+        for assignment in itertools.permutations(range(width), len(inputs)):
+            if function([variables[bit] for bit in assignment], full) & care == table & care:
+                return master, dict(zip(inputs, assignment)), output
+    return None
+
+
+def find_shadows(base, plain, library, identity, cells, bits, skip):
+    """Base drivers whose old function is a function of the bus bits alone, each with the cell that forms it."""
+    width = len(bits)
+    values = [plain.of(base.resolve(bit)) for bit in bits]
+    masks = []
+    for value in range(1 << width):
+        mask = MASK
+        for bit in range(width):
+            mask &= values[bit] if value >> bit & 1 else MASK ^ values[bit]
+        masks.append(mask)
+    care = sum(1 << value for value in range(1 << width) if masks[value])
+    found = {}
+    for bit, source in sorted(set((bit, plain.source(bit)) for bit in base.driver if bit in plain.signature)):
+        if source in found or source in skip or source[0] in ("constant", "port") or base.kind(source[0]) != "gate":
+            continue
+        signature = plain.signature[bit]
+        if signature in (0, MASK):
+            continue
+        table = 0
+        for value, mask in enumerate(masks):
+            if not mask:
+                continue
+            part = signature & mask
+            if part == mask:
+                table |= 1 << value
+            elif part:
+                break
+        else:
+            cell = table_cell(library, identity, cells, table, care, width)
+            if cell is not None:
+                found[source] = cell
+    return found
+
+
+def fan_out_endpoints(base, source, cut_sources, port_bits):
+    """Endpoints and cut candidates that a base driver reaches through gates, or None past the search limit."""
+    reached = set()
+    stack = [base.cells[source[0]][1][source[1]]]
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if len(seen) > SHADOW_SEARCH:
+            return None
+        if bit in port_bits:
+            reached.add(("port", port_bits[bit]))
+        for name, pin in base.loads.get(bit, []):
+            master, pins = base.cells[name]
+            if base.kind(name) != "gate":
+                reached.add((name, pin))
+                continue
+            for output, output_bit in pins.items():
+                if base.direction(master, output) != "output":
+                    continue
+                if (name, output) in cut_sources:
+                    reached.add(("cut", cut_sources[(name, output)]))
+                else:
+                    stack.append(output_bit)
+    return reached
+
+
+# Cuts are taken in rounds. Each round cuts the changed candidates with no other changed candidate in their base
+# cone, then the shadows of the buses that it cut, and the next round compares the rest on the base as patched
+# so far. A cut's new cone may read base logic below earlier cuts only, in the order of rounds and then of logic
+# depth in the revision, so that no loop forms.
+def cut_points(base, new, library, identity, base_clock_nets, new_clock_nets, patterns):
+    patterns = [glob_pattern(text) for text in patterns]
+    base_sources = cut_candidates(base, base_clock_nets, patterns)
+    new_sources = cut_candidates(new, new_clock_nets, patterns)
+    candidates = sorted(set(base_sources) & set(new_sources))
+    candidate_of = {base_sources[name]: name for name in candidates}
+    new_cones = Cones(new, identity, new_clock_nets)
+    wanted = {}
+    for name in candidates:
+        signature = new_cones.of(new.resolve(name))
+        wanted[name] = (new_cones.structure[new.resolve(name)], signature)
+    buses = defaultdict(list)
+    for name in candidates:
+        buses[bus_of(name)].append(name)
+    base_endpoints = endpoints(base)
+    new_endpoints = endpoints(new)
+    port_bits = {bit: port for port, bit in base.output_bits()}
+    cells = shadow_cells(library)
+    cuts = []
+    plain = None
+    while True:
+        base_cones = Cones(base, identity, base_clock_nets, {cut["source"]: cut["override"] for cut in cuts})
+        if plain is None:
+            plain = base_cones
+            for bit in base.driver:
+                if bit not in base_clock_nets:
+                    plain.of(bit)
+        ordered = {cut["name"] for cut in cuts}
+        changed = {base_sources[name]: name for name in candidates if name not in ordered and
+                   base_cones.of(base.resolve(name)) != wanted[name][1]}
+        if not changed:
+            return candidates, cuts, base_cones, new_cones
+        boundary = {cut["source"] for cut in cuts}
+        above = fan_in_sets(base, list(changed), changed, boundary)
+        first = sorted((name for source, name in changed.items() if not above[source]),
+                       key=lambda name: (logic_level(new, new_sources[name]), name))
+        cuts.extend({"name": name, "source": base_sources[name], "override": wanted[name]} for name in first)
+
+        # Shadows of the buses cut in this round, where every endpoint below has changed
+        patched = Cones(base, identity, base_clock_nets, {cut["source"]: cut["override"] for cut in cuts})
+        allowed = {("cut", name) for name in changed.values()}
+        allowed |= {key for key, bit in base_endpoints.items() if key in new_endpoints
+                    and patched.of(bit) != new_cones.of(new_endpoints[key])}
+        taken = {cut["source"] for cut in cuts}
+        for bus in sorted({bus_of(name) for name in first}):
+            bits = sorted(buses[bus])
+            if len(bits) > SHADOW_WIDTH:
+                continue
+            own = {("cut", name) for name in bits}
+            for source, (master, assignment, output) in sorted(
+                    find_shadows(base, plain, library, identity, cells, bits, taken | set(candidate_of)).items()):
+                reached = fan_out_endpoints(base, source, candidate_of, port_bits)
+                if reached is None or not reached - own or not reached <= allowed | own:
+                    continue
+                inputs = {pin: bits[bit] for pin, bit in assignment.items()}
+                pins = sorted(inputs)
+                function = identity.function(library, master, output, pins)
+                signature = function([wanted[inputs[pin]][1] for pin in pins], MASK)
+                structure = identity.intern((master, output, tuple(wanted[inputs[pin]][0] for pin in pins)))
+                cuts.append({"name": f"{bus} shadow {len(cuts)}", "source": source, "override": (structure, signature),
+                             "master": master, "inputs": inputs, "output": output})
+                taken.add(source)
+
+
+# PATCHED LOGIC LOOPS
+# A changed cut point takes its new cone, which may read base nets; none of those may lie below the cut point.
+def check_loops(base, drivers, gates):
+    replaced = {(record["driver"]["cell"], record["driver"]["pin"]): record["name"] for record in drivers}
+    by_name = {record["name"]: record for record in gates}
+    below = {}
+
+    def cuts_above(start):
+        """Replaced cut points in the combinational fan-in of a base driver, as the patched netlist has it."""
+        found = set()
+        stack = [start]
+        seen = set()
+        while stack:
+            source = stack.pop()
+            if source in seen:
+                continue
+            seen.add(source)
+            if source in replaced:
+                found.add(replaced[source])
+                continue
+            if source in below:
+                found |= below[source]
+                continue
+            name = source[0]
+            if name not in base.cells or base.kind(name) != "gate":
+                continue
+            master, pins = base.cells[name]
+            for pin, bit in pins.items():
+                if base.direction(master, pin) == "output" or bit.startswith("1'"):
+                    continue
+                driver = base.driver.get(bit)
+                if driver is not None and driver[0] != "port":
+                    stack.append(driver)
+        below[start] = found
+        return found
+
+    def cone_reads(reference):
+        """Replaced cut points that a patch source reads through new gates and base logic."""
+        found = set()
+        stack = [reference]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if "new" in current:
+                if current["new"] in seen or current["new"] not in by_name:
+                    continue
+                seen.add(current["new"])
+                stack.extend(by_name[current["new"]]["inputs"].values())
+            elif "cell" in current:
+                found |= cuts_above((current["cell"], current["pin"]))
+        return found
+
+    graph = {record["name"]: cone_reads(record["source"]) for record in drivers}
+    state = {}
+    for start in sorted(graph):
+        stack = [(start, iter(sorted(graph[start])))]
+        state[start] = "open"
+        while stack:
+            name, children = stack[-1]
+            child = next(children, None)
+            if child is None:
+                state[name] = "done"
+                stack.pop()
+                continue
+            if state.get(child) == "open":
+                raise PatchError(f"the new cone of cut point {name} reads {child}, which lies below it")
+            if child not in state:
+                state[child] = "open"
+                stack.append((child, iter(sorted(graph[child]))))
+
+
 # PATCH
-def build_patch(base, new, prefix):
+def build_patch(base, new, prefix, cut_patterns):
     identity = Identity()
     base_sources, base_clock_nets = clock_structure(base)
     new_sources, new_clock_nets = clock_structure(new)
-    base_cones = Cones(base, identity, base_clock_nets)
-    new_cones = Cones(new, identity, new_clock_nets)
+    candidates, cuts, base_cones, new_cones = cut_points(
+        base, new, base.library, identity, base_clock_nets, new_clock_nets, cut_patterns)
 
     for name in base.cells:
         if base.kind(name) in ("register", "macro", "latch") and name not in new.cells:
@@ -525,26 +885,30 @@ def build_patch(base, new, prefix):
             raise PatchError(f"macro {name} is new in the revision")
         if kind == "latch" and name not in base.cells:
             raise PatchError(f"latch {name} is new in the revision")
-        if name in base.cells and kind != "gate" and base.cells[name][0] != new.cells[name][0]:
+        # Names that synthesis made up (_123_) say nothing across two runs
+        if name in base.cells and kind != "gate" and not re.fullmatch(r"_\d+_", name) \
+                and base.cells[name][0] != new.cells[name][0]:
             raise PatchError(f"{name} is a {base.cells[name][0]} in the base and a {new.cells[name][0]} in the revision")
 
-    pairs = match_gates(base, new, base_sources, new_sources, base_cones, new_cones)
-    for key, source in new_sources.items():
-        if key[0] not in base.cells or new.kind(key[0]) == "clock_gate":
-            continue
-        mapped = map_clock(source, pairs, f"{key[0]}/{key[1]}")
-        driver, pin = base_sources[key]
-        expected = {"port": pin} if driver == "port" else {"cell": driver}
-        if mapped != expected:
-            raise PatchError(f"{key[0]}/{key[1]} moves from clock {expected} to {mapped}")
-
-    # Base drivers by signature, and by structure among those
+    # Base drivers by signature, and by structure among those, each with the last cut above it
+    rank = {cut["source"]: position for position, cut in enumerate(cuts)}
+    above = fan_in_sets(base, [driver for driver in base.driver.values() if driver[0] != "port"
+                               and base.kind(driver[0]) == "gate"], rank, set(rank))
     base_by_signature = defaultdict(dict)
     for bit in sorted(base.driver):
         if bit in base_clock_nets:
             continue
         signature = base_cones.of(bit)
-        base_by_signature[signature].setdefault(base_cones.structure[bit], base_cones.source(bit))
+        source = base_cones.source(bit)
+        if source in rank:
+            last = rank[source]
+        elif source[0] not in ("constant", "port") and base.kind(source[0]) == "gate":
+            last = max(above[source], default=-1)
+        else:
+            last = -1
+        known = base_by_signature[signature].get(base_cones.structure[bit])
+        if known is None or last < known[1]:
+            base_by_signature[signature][base_cones.structure[bit]] = (source, last)
     matches = defaultdict(int)
 
     def same(new_bit, base_bit):
@@ -554,11 +918,11 @@ def build_patch(base, new, prefix):
         matches["endpoints by structure" if exact else "endpoints by simulation only"] += 1
         return True
 
-    def base_equal(bit):
-        candidates = base_by_signature.get(new_cones.of(bit))
+    def base_equal(signature, structure, limit):
+        candidates = {number: source for number, (source, last) in base_by_signature.get(signature, {}).items()
+                      if last < limit}
         if not candidates:
             return None
-        structure = new_cones.structure[bit]
         exact = structure in candidates
         matches["reused by structure" if exact else "reused by simulation only"] += 1
         return candidates[structure] if exact else candidates[min(candidates)]
@@ -566,8 +930,9 @@ def build_patch(base, new, prefix):
     # A net that is the complement of a base net becomes an inverter on that net
     inverters = {}
 
-    def base_complement(bit):
-        candidates = base_by_signature.get(MASK ^ new_cones.of(bit))
+    def base_complement(signature, limit):
+        candidates = {number: source for number, (source, last) in base_by_signature.get(MASK ^ signature, {}).items()
+                      if last < limit}
         if not candidates:
             return None
         source = candidates[min(candidates)]
@@ -592,104 +957,215 @@ def build_patch(base, new, prefix):
     new_endpoints = endpoints(new)
     new_cells = {}
     new_registers = {}
+    added = []
     reconnections = []
+    drivers = []
     reused = set()
     output_nets = {}
+    pending = []
 
     def net_name(name, pin):
         if new.kind(name) == "register":
             return new.cells[name][1][pin]
         return f"{prefix}_net_{len(output_nets)}"
 
-    def reference(bit):
-        source = new_cones.source(bit)
-        if source[0] == "constant":
-            return {"constant": source[1]}
-        equal = base_equal(bit)
-        if equal is not None:
-            return base_reference(equal)
-        inverted = base_complement(bit)
-        if inverted is not None:
-            return inverted
-        if source[0] == "port":
-            raise PatchError(f"{bit}: source {source} has no equal in the base")
+    def cell_name(name):
+        return name if new.kind(name) == "register" else f"{prefix}_{name.strip('_')}"
+
+    def copy_source(source):
         name, pin = source
         kind = new.kind(name)
         if kind == "register":
             if name in base.cells:
                 raise PatchError(f"register {name} output {pin} does not match the base")
-            add_register(name)
+            if name not in new_registers:
+                new_registers[name] = None
+                pending.append(name)
         elif kind == "gate":
-            add_gate(name)
+            if name not in new_cells:
+                new_cells[name] = None
+                pending.append(name)
         else:
-            raise PatchError(f"{bit} comes from {name} ({kind}), which has no equal in the base")
-        key = (name, pin)
-        if key not in output_nets:
-            output_nets[key] = net_name(name, pin)
+            raise PatchError(f"{name}/{pin} ({kind}) has no equal in the base")
+        if source not in output_nets:
+            output_nets[source] = net_name(name, pin)
         return {"new": cell_name(name), "pin": pin}
 
-    def cell_name(name):
-        return name if new.kind(name) == "register" else f"{prefix}_{name.strip('_')}"
+    # Base logic below the cut at position limit or later is not read, and copied gates take the same limit
+    def reference(bit, limit):
+        source = new_cones.source(bit)
+        if source[0] == "constant":
+            return {"constant": source[1]}
+        new_cones.of(bit)
+        equal = base_equal(new_cones.signature[bit], new_cones.structure[bit], limit)
+        if equal is not None:
+            return base_reference(equal)
+        inverted = base_complement(new_cones.signature[bit], limit)
+        if inverted is not None:
+            return inverted
+        if source[0] == "port":
+            raise PatchError(f"{bit}: source {source} has no equal in the base")
+        return copy_source(source)
 
-    pending = []
+    def copy_pending(limit):
+        while pending:
+            name = pending.pop()
+            master, pins = new.cells[name]
+            inputs = {}
+            for pin, bit in sorted(pins.items()):
+                if new.direction(master, pin) == "output" or pin in clock_pins(new, name):
+                    continue
+                inputs[pin] = reference(bit, limit)
+            record = {"name": cell_name(name), "master": master, "inputs": inputs}
+            if name in new_registers:
+                record["clock"] = map_clock(new_sources[(name, "CLK")], pairs, name)
+                new_registers[name] = record
+            else:
+                new_cells[name] = record
 
-    def add_gate(name):
-        if name not in new_cells:
-            new_cells[name] = None
-            pending.append(name)
+    def add_cell(kind, master, inputs, output):
+        name = f"{prefix}_{kind}_{len(added)}"
+        record = {"name": name, "master": master, "inputs": inputs, "outputs": {output: f"{name}_{output.lower()}"}}
+        added.append(record)
+        return {"new": name, "pin": output}
 
-    def add_register(name):
-        if name not in new_registers:
-            new_registers[name] = None
-            pending.append(name)
+    # CHANGED CUT POINTS
+    # In cut order, each with its cone copied before the next, so that a cone reads only earlier cuts
+    pairs = match_gates(base, new, base_sources, new_sources, base_cones, new_cones)
+    cuts_by_name = {cut["name"]: cut for cut in cuts}
+    for position, cut in enumerate(cuts):
+        base_driver = cut["source"]
+        structure, signature = cut["override"]
+        base_structure, base_signature = base_cones.driver_function(base.cells[base_driver[0]][1][base_driver[1]])
+        later = set()
+        for driver in gate_inputs(base, base_driver):
+            later |= {rank[driver]} if driver in rank else above[driver]
+        if signature == base_signature and max(later, default=-1) < position:
+            matches["cut points by structure" if structure == base_structure else "cut points by simulation only"] += 1
+            continue
+        if "master" in cut:
+            driver = add_cell("shadow", cut["master"], {pin: base_reference(cuts_by_name[bit]["source"])
+                                                        if bit in cuts_by_name else reference(new.resolve(bit), position)
+                                                        for pin, bit in cut["inputs"].items()}, cut["output"])
+        else:
+            new_bit = new.resolve(cut["name"])
+            equal = base_equal(signature, structure, position)
+            if equal is not None:
+                driver = add_cell("buffer", "sg13g2_buf_1", {"A": base_reference(equal)}, "X")
+            else:
+                driver = base_complement(signature, position) or copy_source(new_cones.source(new_bit))
+            copy_pending(position)
+        # One new output can take the place of one base driver only
+        if driver in [record["source"] for record in drivers]:
+            driver = add_cell("buffer", "sg13g2_buf_1", {"A": driver}, "X")
+        drivers.append({"name": cut["name"], "driver": {"cell": base_driver[0], "pin": base_driver[1]},
+                        "source": driver})
+    unlimited = len(cuts)
 
+    # CLOCK GATING
+    # A register keeps its base clock where its chain of gates pairs gate for gate. Elsewhere the gating of the
+    # revision differs, and its next state, enable ? D : Q with the enables of its chain, is compared with the
+    # base's under the base's enables as the patch leaves them. An equal one keeps the base's implementation. A
+    # different one goes to the register's D, with the revision's enables folded in, wherever the base's clock
+    # runs whenever the revision's next state differs from Q.
+    partner_of = {partner: gate for gate, partner in pairs.items()}
+
+    def base_enable(gate):
+        if gate in partner_of:
+            return new_cones.of(new.cells[partner_of[gate]][1]["GATE"])
+        return base_cones.of(base.cells[gate][1]["GATE"])
+
+    def chain_enable(chain, enable):
+        value = MASK
+        for gate in chain:
+            value &= enable(gate)
+        return value
+
+    next_state_checked = set()
+    for key, source in sorted(new_sources.items()):
+        name = key[0]
+        if name not in base.cells or new.kind(name) == "clock_gate":
+            continue
+        if new.kind(name) == "register":
+            if (name, "CLK") not in base_sources:
+                raise PatchError(f"{name} has a clock in the revision and none in the base")
+            base_chain = gate_chain(base_sources, name)
+            new_chain = gate_chain(new_sources, name)
+            if [pairs.get(gate) for gate in new_chain] == base_chain:
+                continue
+            old_enable = chain_enable(base_chain, base_enable)
+            enable = chain_enable(new_chain, lambda gate: new_cones.of(new.cells[gate][1]["GATE"]))
+            state = base_cones.of(base.cells[name][1]["Q"])
+            old_data = base_cones.of(base.cells[name][1]["D"])
+            data = new_cones.of(new.cells[name][1]["D"])
+            old_next = (old_enable & old_data) | (~old_enable & state & MASK)
+            next_state = (enable & data) | (~enable & state & MASK)
+            next_state_checked.add(name)
+            if old_next == next_state:
+                matches["registers with other gating, next state equal"] += 1
+                continue
+            endpoint = {"cell": name, "pin": "D"}
+            if enable == old_enable:
+                reconnections.append({"endpoint": endpoint, "source": reference(new.cells[name][1]["D"], unlimited)})
+            elif (MASK ^ old_enable) & (next_state ^ state) == 0:
+                select = reference(new.cells[new_chain[0]][1]["GATE"], unlimited)
+                for gate in new_chain[1:]:
+                    select = add_cell("enable", "sg13g2_and2_1",
+                                      {"A": select, "B": reference(new.cells[gate][1]["GATE"], unlimited)}, "X")
+                hold = add_cell("hold", "sg13g2_mux2_1", {"A0": reference(new.cells[name][1]["Q"], unlimited),
+                                                          "A1": reference(new.cells[name][1]["D"], unlimited),
+                                                          "S": select}, "X")
+                reconnections.append({"endpoint": endpoint, "source": hold})
+            else:
+                raise PatchError(f"{name}/CLK moves from gates {base_chain or 'none'} to {new_chain or 'none'}, "
+                                 f"and its next state changes while its base clock is off")
+            continue
+        mapped = map_clock(source, pairs, f"{name}/{key[1]}")
+        driver, pin = base_sources[key]
+        expected = {"port": pin} if driver == "port" else {"cell": driver}
+        if mapped != expected:
+            raise PatchError(f"{name}/{key[1]} moves from clock {expected} to {mapped}")
+
+    # ENDPOINTS
     for key, bit in sorted(new_endpoints.items()):
         if key[0] != "port" and key[0] not in base.cells:
             continue
+        if key[0] in next_state_checked and key[1] == "D":
+            continue
         if key[0] != "port" and new.kind(key[0]) == "clock_gate":
-            base_key = (pairs.get(key[0]), key[1])
-            if base_key[0] is None:
-                raise PatchError(f"clock gate {key[0]} of the revision has no equal in the base")
+            if key[0] not in pairs:
+                continue
+            base_key = (pairs[key[0]], key[1])
         else:
             base_key = key
         if base_key not in base_endpoints:
             raise PatchError(f"endpoint {key[0]}/{key[1]} is missing from the base")
         if same(bit, base_endpoints[base_key]):
             continue
-        reconnections.append({"endpoint": endpoint_record(base_key), "source": reference(bit)})
-
-    while pending:
-        name = pending.pop()
-        master, pins = new.cells[name]
-        inputs = {}
-        for pin, bit in sorted(pins.items()):
-            if new.direction(master, pin) == "output" or pin in clock_pins(new, name):
-                continue
-            inputs[pin] = reference(bit)
-        record = {"name": cell_name(name), "master": master, "inputs": inputs}
-        if name in new_registers:
-            record["clock"] = map_clock(new_sources[(name, "CLK")], pairs, name)
-            new_registers[name] = record
-        else:
-            new_cells[name] = record
+        reconnections.append({"endpoint": endpoint_record(base_key), "source": reference(bit, unlimited)})
+    copy_pending(unlimited)
 
     for (name, pin), net in output_nets.items():
         record = new_registers.get(name) or new_cells[name]
         record.setdefault("outputs", {})[pin] = net
 
-    gates = [new_cells[name] for name in sorted(new_cells)] + list(inverters.values())
+    gates = [new_cells[name] for name in sorted(new_cells)] + list(inverters.values()) + added
+    check_loops(base, drivers, gates)
     return {
         "prefix": prefix,
         "base": base.path,
         "revision": new.path,
         "summary": {
+            "cut_candidates": len(candidates),
+            "changed_cut_points": len(drivers),
             "changed_endpoints": len(reconnections),
             "new_gates": len(gates),
             "new_registers": len(new_registers),
             "reused_base_drivers": len(reused),
-            **{name.replace(" ", "_"): count for name, count in sorted(matches.items())},
+            **{name.replace(" ", "_").replace(",", ""): count for name, count in sorted(matches.items())},
         },
         "reconnections": reconnections,
+        "drivers": drivers,
         "gates": gates,
         "registers": [new_registers[name] for name in sorted(new_registers)],
     }
@@ -702,12 +1178,16 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", required=True, help="start of every new gate and net name")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--cut", action="append", metavar="PATTERN",
+                        help="public nets that may be cut, * for any characters; repeat for more (default: all)")
+    parser.add_argument("--no-cut", action="store_true", help="cut at no net")
     options = parser.parse_args()
+    cut_patterns = [] if options.no_cut else options.cut or ["*"]
     try:
         library = read_liberty(options.liberty)
         base = Netlist(options.base, library)
         revision = Netlist(options.revision, library)
-        patch = build_patch(base, revision, options.prefix)
+        patch = build_patch(base, revision, options.prefix, cut_patterns)
     except PatchError as error:
         sys.exit(f"eco_diff: {error}")
     with open(options.output, "w") as stream:
@@ -719,6 +1199,8 @@ def main():
     for record in patch["reconnections"]:
         endpoint = record["endpoint"]
         print("  endpoint", endpoint.get("port") or f"{endpoint['cell']}/{endpoint['pin']}")
+    for record in patch["drivers"]:
+        print("  cut point", record["name"])
     for record in patch["registers"]:
         print("  register", record["name"], "clock", record["clock"])
 

@@ -81,10 +81,8 @@ reason = "read data is held still while the acknowledge is high; the ring node l
 
 # FROZEN LAYOUT
 [frozen]
-start = "build/ufa/final/ufa.odb"
+start = "build/ufa_eco1/final/ufa.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["packer.u_select.run_count*", "packer.u_select.run_queue*", "packer.u_select.eval_count_up*"]
-reason = "the seven flops of the lower-queue turn, which this revision keeps, are new sinks on existing gated leaves of the packer's clock gate; the tree keeps its cells and places, and ECO 2 adds no flop"
 
 # ECO DISTURBANCE
 [[goal]]

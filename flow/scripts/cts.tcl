@@ -243,7 +243,7 @@ estimate_parasitics -placement
 
 # EARLY SRAM CLOCK
 # The macros are clocked from a branch of their own off the clock port: one buffer beside each macro's clock pins,
-# all hung on one root buffer at the port, long wires buffered. Delay cells in front of each macro's buffer then
+# all hung on one root buffer at the port through repeaters. Delay cells in front of each macro's buffer then
 # set its pins at the target lead ahead of the registers' mean latency.
 set sum 0.0
 set count 0
@@ -296,12 +296,33 @@ dict for {macro pins} $macro_pins {
     foreach iterm $pins {
         $iterm connect $net
     }
-    [$buffer findITerm A] connect $root_net
     lappend sram_buffers [list $buffer $pins]
+
+    # Repeaters every 400 um on the way from the root, first up the centre band and then along the macro's
+    # channel, so that no macro lies under the path
+    lassign [$sram_root getLocation] root_x root_y
+    lassign [$buffer getLocation] end_x end_y
+    set rise [expr {abs($end_y - $root_y)}]
+    set length [expr {$rise + abs($end_x - $root_x)}]
+    set feed $root_net
+    set step [expr {400 * $dbu}]
+    for {set index 1} {$index * $step < $length} {incr index} {
+        set along [expr {$index * $step}]
+        if {$along <= $rise} {
+            set x $root_x
+            set y [expr {$root_y + ($end_y > $root_y ? $along : -$along)}]
+        } else {
+            set x [expr {$root_x + ($end_x > $root_x ? $along - $rise : $rise - $along)}]
+            set y $end_y
+        }
+        set repeater [place_cell sg13g2_buf_8 "${name}_repeater_$index" $x $y]
+        [$repeater findITerm A] connect $feed
+        set feed [clock_net "${name}_repeater_${index}_net"]
+        [$repeater findITerm X] connect $feed
+    }
+    [$buffer findITerm A] connect $feed
 }
 detailed_placement
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 400
 estimate_parasitics -placement
 
 proc pins_arrival {pins} {

@@ -80,6 +80,16 @@ global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 estimate_parasitics -global_routing
 report_stage repaired
 
+# A second setup pass where the first leaves more than the limit, its changes routed incrementally
+if {-[slack_ns slow max] > $::env(ROUTE_SETUP_MISS_LIMIT)} {
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
+    estimate_parasitics -global_routing
+    report_stage repaired_again
+}
+
 # Detailed routing starts only from a global route that is close to timing. The globally routed database is
 # kept either way for diagnosis.
 write_db $::env(GLOBAL_ROUTE_DB)
@@ -90,14 +100,16 @@ if {$setup_miss > $::env(ROUTE_SETUP_MISS_LIMIT) || $hold_miss > $::env(ROUTE_HO
 }
 
 # ANTENNAS
-# Diodes load their nets, so slew, load and setup are repaired once more on the routed estimate
+# Diodes load their nets and moved cells, so slew, load, setup and hold are repaired once more on the routed
+# estimate (hold read -0.28 ns after the diodes in run gate_sinks_24)
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 estimate_parasitics -global_routing
 report_stage antennas
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 estimate_parasitics -global_routing
