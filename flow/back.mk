@@ -20,9 +20,11 @@ export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
 # ROUTED ECO SETTINGS
 # An SRAM input that misses hold by more than this gets a delay cell ahead of the resizer's repair
 export SRAM_DELAY_CELL_NS     = 0.3
-export ECO_HOLD_MARGIN        = 0.05
-# Rounds stop early once one gains nothing on setup, hold, slew or load. A round takes 35 to 45 minutes at eight
-# threads, most of it in detailed routing and its antenna passes.
+# Repairs of changed nets run on placement estimates, which routing made 0.22 ns worse for setup and 0.11 ns
+# for hold in run eco_reopen, so both are repaired with margin
+export ECO_HOLD_MARGIN        = 0.1
+# Rounds stop early once one gains nothing on setup, hold, slew or load. A round took 60 minutes at six threads in
+# run eco_reopen, most of it in detailed routing and its antenna passes.
 export ECO_ROUNDS             = 2
 BACK_SETTINGS := CLOCK_GATE_SPAN CLOCK_GATE_SINKS SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT ROUTE_SETUP_MARGIN RCX_RULES
 ECO_SETTINGS := SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS

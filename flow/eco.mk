@@ -56,7 +56,7 @@ $1-patch: $1-synth $$($1_START_SYNTH_TARGET)
 	$$(STAGE) $$($1_BUILD)/patch.stamp --log $$($1_BUILD)/patch.log \
 	  --inputs $$($1_START_SYNTH) $$($1_BUILD)/synth/ufa.v flow/eco_diff.py $$(LIB_FILES) \
 	  --outputs $$($1_BUILD)/patch.json -- \
-	  python3 flow/eco_diff.py --prefix $1 --liberty $$(LIB_FILES) --output $$($1_BUILD)/patch.json \
+	  python3 flow/eco_diff.py --prefix $1 --resynthesize --liberty $$(LIB_FILES) --output $$($1_BUILD)/patch.json \
 	    $$($1_START_SYNTH) $$($1_BUILD)/synth/ufa.v
 
 # PATCHED AND ROUTED DATABASE

@@ -2,8 +2,10 @@
 import argparse
 import hashlib
 import json
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -1171,6 +1173,255 @@ def build_patch(base, new, prefix, cut_patterns):
     }
 
 
+# RESYNTHESIS
+# The new gates form one combinational block. Its inputs are the base nets, ports and new register outputs that
+# it reads, and its outputs are the nets that the patch connects elsewhere. A reference to the old driver of a
+# cut point reads the cut net, which the block itself drives, so it is wired to that output inside the block.
+# Yosys maps the block again with each script below, the smallest proved result is kept, and the patch takes it.
+# The area scripts relax the default mapping's delay target tenfold, since a patch is limited by its cell count.
+FRAIG = "&get,-n;&fraig,-x;&put"
+REWRITE = "balance;rewrite;refactor;balance;rewrite;rewrite,-z;balance;refactor,-z;rewrite,-z;balance"
+RELAXED_MAP = "dc2;strash;&get,-n;&dch,-f;&nf,-R,1000;&put"
+RESYNTHESIS_SCRIPTS = {
+    "default": "",
+    "delay_target": "-D 8695",                      # core clock period in ps
+    "area": f"-script +strash;{FRAIG};{RELAXED_MAP}",
+    "area_rewrite": f"-script +strash;{FRAIG};{REWRITE};{RELAXED_MAP}",
+}
+
+
+def reference_key(reference):
+    for kind in ("new", "cell", "port", "constant"):
+        if kind in reference:
+            return (kind, reference[kind], reference.get("pin"))
+    raise PatchError(f"cannot read reference {reference}")
+
+
+def slots(patch):
+    """Every place where the patch connects a net outside the new gates, in a fixed order."""
+    found = [record["source"] for record in patch["reconnections"]]
+    found += [record["source"] for record in patch["drivers"]]
+    found += [record["inputs"][pin] for record in patch["registers"] for pin in sorted(record["inputs"])]
+    return found
+
+
+class Block:
+    def __init__(self, patch, input_index=None):
+        self.gates = {record["name"]: record for record in patch["gates"]}
+        self.cut_drivers = {reference_key(record["driver"]): record["source"] for record in patch["drivers"]}
+        self.fixed = input_index is not None
+        self.input_index = dict(input_index or {})
+        self.inputs = [None] * len(self.input_index)
+        self.outputs = slots(patch)
+        for name in sorted(self.gates):
+            for pin, reference in sorted(self.gates[name]["inputs"].items()):
+                self.source(reference)
+        for reference in self.outputs:
+            self.source(reference)
+
+    def source(self, reference):
+        """A block input, or the block net that stands for a reference."""
+        key = reference_key(reference)
+        if key in self.cut_drivers:
+            reference = self.cut_drivers[key]
+            key = reference_key(reference)
+        if key[0] == "constant":
+            return f"1'b{key[1]}"
+        if key[0] == "new" and key[1] in self.gates:
+            return f"net_{key[1]}_{key[2]}"
+        if key not in self.input_index:
+            if self.fixed:
+                raise PatchError(f"the mapped block reads {reference}, which the patch did not read")
+            self.input_index[key] = len(self.inputs)
+            self.inputs.append(reference)
+        elif self.inputs[self.input_index[key]] is None:
+            self.inputs[self.input_index[key]] = reference
+        return f"in_{self.input_index[key]}"
+
+    def write(self, path, module):
+        inputs = [f"in_{index}" for index in range(len(self.inputs))]
+        outputs = [f"out_{index}" for index in range(len(self.outputs))]
+        lines = [f"module {module} ({', '.join(inputs + outputs)});"]
+        lines += [f"  input {name};" for name in inputs]
+        lines += [f"  output {name};" for name in outputs]
+        for name in sorted(self.gates):
+            for pin in sorted(self.gates[name]["outputs"]):
+                lines.append(f"  wire net_{name}_{pin};")
+        for name in sorted(self.gates):
+            record = self.gates[name]
+            pins = [f".{pin}({self.source(reference)})" for pin, reference in sorted(record["inputs"].items())]
+            pins += [f".{pin}(net_{name}_{pin})" for pin in sorted(record["outputs"])]
+            lines.append(f"  {record['master']} g_{name} ({', '.join(pins)});")
+        for index, reference in enumerate(self.outputs):
+            lines.append(f"  assign out_{index} = {self.source(reference)};")
+        lines.append("endmodule")
+        with open(path, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+
+
+def run_yosys(commands, work, name):
+    script = f"{work}/{name}.ys"
+    with open(script, "w") as stream:
+        stream.write("\n".join(commands) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", f"{work}/{name}.log", "-s", script],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        raise PatchError(f"yosys {script} failed: {result.stdout.strip()[-400:]}")
+    with open(f"{work}/{name}.log") as stream:
+        return stream.read()
+
+
+def cell_liberty(patch, library, paths):
+    """The Liberty files that define the masters of the new gates."""
+    masters = {record["master"] for record in patch["gates"]}
+    chosen = []
+    for path in paths:
+        defined = read_liberty([path])
+        if masters & set(defined):
+            chosen.append(path)
+    if not chosen or masters - set(read_liberty(chosen)):
+        raise PatchError("no Liberty file defines the new gates")
+    return chosen
+
+
+def prove_block(gold, gold_module, gate, gate_module, liberty, work, name):
+    """A SAT proof that two blocks give the same outputs for every input."""
+    log = run_yosys([*(f"read_liberty -ignore_miss_func {path}" for path in liberty),
+                     f"read_verilog {gold}", f"read_verilog {gate}",
+                     f"flatten {gold_module} {gate_module}",
+                     f"miter -equiv -flatten -make_assert {gold_module} {gate_module} miter",
+                     "hierarchy -top miter",
+                     "sat -verify -prove-asserts -show-ports miter"], work, name)
+    if "SAT proof finished - no model found: SUCCESS!" not in log:
+        raise PatchError(f"the proof in {work}/{name}.log did not finish")
+
+
+def support(netlist, bits):
+    """The block inputs that each output reads through gates."""
+    found = {}
+
+    def inputs_of(bit):
+        stack = [bit]
+        seen = set()
+        result = set()
+        while stack:
+            bit = netlist.resolve(stack.pop())
+            if bit in seen or bit.startswith("1'"):
+                continue
+            seen.add(bit)
+            driver = netlist.driver.get(bit)
+            if driver is None:
+                raise PatchError(f"{netlist.path}: {bit} has no driver")
+            if driver[0] == "port":
+                result.add(bit)
+                continue
+            master, pins = netlist.cells[driver[0]]
+            stack.extend(input_bit for pin, input_bit in pins.items() if netlist.direction(master, pin) != "output")
+        return result
+
+    for bit in bits:
+        found[bit] = inputs_of(bit)
+    return found
+
+
+def resynthesize(patch, library, liberty_paths, work, scripts):
+    os.makedirs(work, exist_ok=True)
+    liberty = cell_liberty(patch, library, liberty_paths)
+    block = Block(patch)
+    gold = f"{work}/block.v"
+    block.write(gold, "patch_block")
+    reading = [f"read_liberty -ignore_miss_func {path}" for path in liberty]
+    gold_netlist = Netlist(gold, library)
+    outputs = [f"out_{index}" for index in range(len(block.outputs))]
+    gold_support = support(gold_netlist, outputs)
+    results = {}
+    for name in scripts:
+        mapped = f"{work}/block_{name}.v"
+        options = RESYNTHESIS_SCRIPTS[name]
+        run_yosys([*reading, f"read_verilog {gold}", "hierarchy -top patch_block", "flatten",
+                   "synth -top patch_block", f"abc -liberty {liberty[0]} {options}".strip(),
+                   "opt_clean -purge", "rename patch_block patch_" + name,
+                   f"write_verilog -noattr -noexpr {mapped}"], work, f"map_{name}")
+        netlist = Netlist(mapped, library)
+        # An output that reads only its old inputs adds no path through the base, so no loop can form
+        mapped_support = support(netlist, outputs)
+        for output in outputs:
+            if not mapped_support[output] <= gold_support[output]:
+                raise PatchError(f"{mapped}: {output} reads inputs that it did not read before")
+        prove_block(gold, "patch_block", mapped, "patch_" + name, liberty, work, f"proof_{name}")
+        results[name] = netlist
+        print(f"resynthesis {name}: {len(netlist.cells)} cells from {len(block.gates)}, proved equal")
+    best = min(results, key=lambda name: (len(results[name].cells), list(scripts).index(name)))
+    result = rebuild_patch(patch, block, results[best], best)
+
+    # The patch as written, read back as a block and proved against the first
+    final = Block(result, block.input_index)
+    final.write(f"{work}/block_patch.v", "patch_final")
+    prove_block(gold, "patch_block", f"{work}/block_patch.v", "patch_final", liberty, work, "proof_patch")
+    return result
+
+
+def rebuild_patch(patch, block, netlist, script):
+    prefix = patch["prefix"]
+    names = {name: f"{prefix}_logic_{index}" for index, name in enumerate(sorted(netlist.cells))}
+    gates = []
+    for name in sorted(netlist.cells):
+        master, pins = netlist.cells[name]
+        outputs = {pin: f"{names[name]}_{pin.lower()}" for pin in sorted(pins)
+                   if netlist.direction(master, pin) == "output"}
+        gates.append({"name": names[name], "master": master, "inputs": {}, "outputs": outputs})
+
+    def reference(bit):
+        bit = netlist.resolve(bit)
+        if bit.startswith("1'"):
+            return {"constant": int(bit[2])}
+        driver = netlist.driver[bit]
+        if driver[0] == "port":
+            return block.inputs[int(bit[3:])]
+        return {"new": names[driver[0]], "pin": driver[1]}
+
+    for record, name in zip(gates, sorted(netlist.cells)):
+        master, pins = netlist.cells[name]
+        record["inputs"] = {pin: reference(bit) for pin, bit in sorted(pins.items())
+                            if netlist.direction(master, pin) != "output"}
+    added = []
+
+    def buffered(source):
+        name = f"{prefix}_logic_buffer_{len(added)}"
+        added.append({"name": name, "master": "sg13g2_buf_1", "inputs": {"A": source}, "outputs": {"X": f"{name}_x"}})
+        return {"new": name, "pin": "X"}
+
+    count = len(patch["reconnections"])
+    result = dict(patch)
+    result["reconnections"] = [{**record, "source": reference(f"out_{index}")}
+                               for index, record in enumerate(patch["reconnections"])]
+    drivers = []
+    taken = set()
+    for index, record in enumerate(patch["drivers"]):
+        source = reference(f"out_{count + index}")
+        if "new" not in source or reference_key(source) in taken:
+            source = buffered(source)
+        taken.add(reference_key(source))
+        drivers.append({**record, "source": source})
+    result["drivers"] = drivers
+    count += len(patch["drivers"])
+    registers = []
+    for record in patch["registers"]:
+        inputs = {}
+        for pin in sorted(record["inputs"]):
+            inputs[pin] = reference(f"out_{count}")
+            count += 1
+        registers.append({**record, "inputs": inputs})
+    result["registers"] = registers
+    result["gates"] = gates + added
+    reused = {reference_key(reference) for record in result["gates"] + result["registers"]
+              for reference in record["inputs"].values() if "cell" in reference}
+    reused |= {reference_key(record["source"]) for record in result["reconnections"] if "cell" in record["source"]}
+    result["summary"] = {**patch["summary"], "new_gates": len(result["gates"]), "reused_base_drivers": len(reused),
+                         "gates_before_resynthesis": len(patch["gates"]), "resynthesis_script": script}
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description="functional patch between two flat netlists")
     parser.add_argument("base")
@@ -1181,6 +1432,12 @@ def main():
     parser.add_argument("--cut", action="append", metavar="PATTERN",
                         help="public nets that may be cut, * for any characters; repeat for more (default: all)")
     parser.add_argument("--no-cut", action="store_true", help="cut at no net")
+    parser.add_argument("--resynthesize", action="store_true",
+                        help="map the new gates again with Yosys and keep the smallest proved result")
+    parser.add_argument("--resynthesis-script", action="append", choices=sorted(RESYNTHESIS_SCRIPTS),
+                        help="script to try; repeat for more (default: every script)")
+    parser.add_argument("--resynthesis-work", metavar="FOLDER",
+                        help="folder for the resynthesis files (default: resynthesis beside the output)")
     options = parser.parse_args()
     cut_patterns = [] if options.no_cut else options.cut or ["*"]
     try:
@@ -1188,6 +1445,11 @@ def main():
         base = Netlist(options.base, library)
         revision = Netlist(options.revision, library)
         patch = build_patch(base, revision, options.prefix, cut_patterns)
+        if options.resynthesize:
+            work = options.resynthesis_work or os.path.join(os.path.dirname(options.output) or ".", "resynthesis")
+            patch = resynthesize(patch, library, options.liberty, work,
+                                 options.resynthesis_script or list(RESYNTHESIS_SCRIPTS))
+            check_loops(base, patch["drivers"], patch["gates"])
     except PatchError as error:
         sys.exit(f"eco_diff: {error}")
     with open(options.output, "w") as stream:

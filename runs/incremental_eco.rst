@@ -59,4 +59,17 @@ after setup repair     +0.002    0.00      +0.019    -0.058    10      12
 after hold repair      +0.002    0.00      +0.094    +0.050    10      12
 ====================== ========= ========= ========= ========= ======= =====
 
-The round added 188 cells and resized or moved 17.
+====================== ========= ========= ========= ========= ======= =====
+routed again, extracted -0.219    -2.85     -0.008    -0.060    11      13
+====================== ========= ========= ========= ========= ======= =====
+
+The round added 188 cells and resized or moved 17, routed 8,548 nets again
+(2,842 changed, 5,706 over changed cells) and needed three antenna passes,
+about 60 minutes at six threads. Its repairs ran on placement estimates for
+the changed nets, and routing took 0.22 ns of setup and 0.11 ns of hold from
+them. The stage now repairs with 0.1 ns of margin for both and runs up to two
+rounds. The clock tree of this run (``gate_copies``) read 2.328 to 3.209 ns
+after the round, skew 0.881 ns.
+
+Each antenna pass had routed again every net with a guide (93,461 guides,
+8,548 nets). A pass now routes only the nets that its diodes join.

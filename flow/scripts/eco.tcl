@@ -120,7 +120,7 @@ while {$round < $::env(ECO_ROUNDS)} {
     global_route -start_incremental
     repair_design
     report_stage "design_$round"
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
     report_stage "setup_$round"
     sram_delay_cells $round
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -130,12 +130,7 @@ while {$round < $::env(ECO_ROUNDS)} {
     global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
     keep_routed_wires
     detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
-    set antenna_rounds 0
-    while {[check_antennas -report_file $::env(ANTENNA_REPORT)] > 0 && $antenna_rounds < 3} {
-        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-        detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
-        incr antenna_rounds
-    }
+    set antenna_rounds [antenna_passes $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)]
     puts "Antenna rounds after ECO round $round: $antenna_rounds"
 
     # The child process extracts from the written database

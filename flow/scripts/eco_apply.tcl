@@ -714,12 +714,7 @@ destroy_changed_wires $start_cells $start_nets
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 keep_routed_wires
 detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
-set antenna_rounds 0
-while {[check_antennas -report_file $::env(ANTENNA_REPORT)] > 0 && $antenna_rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
-    incr antenna_rounds
-}
+set antenna_rounds [antenna_passes $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)]
 puts "Antenna rounds: $antenna_rounds"
 
 # SCAN CHAIN FILE

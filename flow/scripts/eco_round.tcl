@@ -160,3 +160,44 @@ proc keep_routed_wires {} {
     }
     puts "Nets kept as routed: $kept, routed again over changed cells: $reopened"
 }
+
+# Antenna passes route only the nets that the diodes join, which keep their guides; every other net keeps its
+# wires. Where a diode joins a net without a guide, the pass routes every net that has one, as before.
+proc antenna_passes {drc_report antenna_report} {
+    set block [ord::get_db_block]
+    set passes 0
+    while {[check_antennas -report_file $antenna_report] > 0 && $passes < 3} {
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] 1
+        }
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+        set diode_nets [dict create]
+        set unguided 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                dict set diode_nets [$net getName] 1
+                if {[llength [$net getGuides]] == 0} {
+                    incr unguided
+                }
+            }
+        }
+        if {$unguided == 0} {
+            set kept 0
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $diode_nets [$net getName]]} continue
+                $net clearGuides
+                incr kept
+            }
+            puts "Antenna pass [expr {$passes + 1}]: [dict size $diode_nets] nets with new diodes, $kept kept as routed"
+        } else {
+            puts "Antenna pass [expr {$passes + 1}]: $unguided diode nets without a guide, every guided net routed again"
+        }
+        detailed_route -droute_end_iter 30 -output_drc $drc_report -verbose 1
+        incr passes
+    }
+    return $passes
+}

@@ -100,20 +100,12 @@ if {$setup_miss > $::env(ROUTE_SETUP_MISS_LIMIT) || $hold_miss > $::env(ROUTE_HO
 }
 
 # ANTENNAS
-# Diodes load their nets and moved cells, so slew, load, setup and hold are repaired once more on the routed
-# estimate (hold read -0.28 ns after the diodes in run gate_sinks_24)
+# Diodes load their nets and move cells (hold -0.28 ns after them in run gate_sinks_24). A repair on the routed
+# estimate after them stops with EST-0104, so the routed ECO mends what they cost.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 estimate_parasitics -global_routing
 report_stage antennas
-repair_design
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
-estimate_parasitics -global_routing
-report_stage antenna_repair
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
