@@ -25,7 +25,7 @@ export SRAM_DELAY_CELL_NS     = 0.3
 export ECO_HOLD_MARGIN        = 0.1
 # Rounds stop early once one gains nothing on setup, hold, slew or load. A round took 60 minutes at six threads in
 # run eco_reopen, most of it in detailed routing and its antenna passes.
-export ECO_ROUNDS             = 2
+export ECO_ROUNDS             = 1
 BACK_SETTINGS := CLOCK_GATE_SPAN CLOCK_GATE_SINKS SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT ROUTE_SETUP_MARGIN RCX_RULES
 ECO_SETTINGS := SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
 BACK_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS)'

@@ -161,8 +161,9 @@ proc keep_routed_wires {} {
     puts "Nets kept as routed: $kept, routed again over changed cells: $reopened"
 }
 
-# Antenna passes route only the nets that the diodes join, which keep their guides; every other net keeps its
-# wires. Where a diode joins a net without a guide, the pass routes every net that has one, as before.
+# Antenna passes route again the nets that the diodes join and the nets over the new diodes (the first version,
+# with only the diodes' nets, stopped at two violations); every other net keeps its wires. Where a diode joins a
+# net without a guide, the pass routes every net that has one, as before.
 proc antenna_passes {drc_report antenna_report} {
     set block [ord::get_db_block]
     set passes 0
@@ -172,10 +173,12 @@ proc antenna_passes {drc_report antenna_report} {
             dict set before [$inst getName] 1
         }
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+        set ::eco_changed_cells {}
         set diode_nets [dict create]
         set unguided 0
         foreach inst [$block getInsts] {
             if {[dict exists $before [$inst getName]]} continue
+            lappend ::eco_changed_cells [$inst getName]
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial]} continue
@@ -186,13 +189,14 @@ proc antenna_passes {drc_report antenna_report} {
             }
         }
         if {$unguided == 0} {
-            set kept 0
-            foreach net [$block getNets] {
-                if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $diode_nets [$net getName]]} continue
-                $net clearGuides
-                incr kept
+            foreach name [dict keys $diode_nets] {
+                set net [$block findNet $name]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
-            puts "Antenna pass [expr {$passes + 1}]: [dict size $diode_nets] nets with new diodes, $kept kept as routed"
+            puts "Antenna pass [expr {$passes + 1}]: [dict size $diode_nets] nets with new diodes"
+            keep_routed_wires
         } else {
             puts "Antenna pass [expr {$passes + 1}]: $unguided diode nets without a guide, every guided net routed again"
         }
