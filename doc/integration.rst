@@ -24,10 +24,10 @@ Outline and pins
      - Value
    * - Core, planned (1.3:1, 44% utilization)
      - 2,126 um x 1,636 um
-   * - Core, as built (run ``channel_c_420``)
-     - 2,192.16 um x 1,689.66 um, origin at (10.08, 11.34) um
-   * - Die size, as built (run ``channel_c_420``)
-     - 2,212.32 um x 1,712.34 um
+   * - Core, fixed at RTL freeze
+     - 2,195.04 um x 1,689.66 um, origin at (10.08, 11.34) um
+   * - Die size, fixed at RTL freeze
+     - 2,215.20 um x 1,712.34 um
    * - Signal routing inside the block
      - Metal2 to Metal5
    * - Supply pins

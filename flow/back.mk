@@ -37,7 +37,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift gates cts clock-tree route eco finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco reroute finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -101,11 +101,19 @@ eco: route
 	  --inputs $(FLOW_BUILD)/route.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/eco.odb -- $(OPENROAD) flow/scripts/eco.tcl
 
+# OPEN NETS
+# Nets that the ECO's detailed routing left without a wire are routed again
+reroute: eco
+	INPUT_DB=$(FLOW_BUILD)/eco.odb STAGE_DB=$(FLOW_BUILD)/reroute.odb ROUTE_DRC_REPORT=$(FLOW_BUILD)/reroute_drc.rpt \
+	  $(BACK_STAGE) $(FLOW_BUILD)/reroute.stamp --log $(FLOW_BUILD)/reroute.log \
+	  --inputs $(FLOW_BUILD)/eco.odb flow/scripts/reroute.tcl flow/scripts/open_nets.tcl $(TCL_COMMON) \
+	  --outputs $(FLOW_BUILD)/reroute.odb -- $(OPENROAD) flow/scripts/reroute.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: eco
-	INPUT_DB=$(FLOW_BUILD)/eco.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: reroute
+	INPUT_DB=$(FLOW_BUILD)/reroute.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/eco.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/reroute.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl

@@ -558,8 +558,13 @@ module ufa_tb;
   endfunction
 
   // CORE MONITOR
+  // The ports are judged only once a core reset has been applied, since a netlist powers up in a random state
+  bit core_reset_applied = 1'b0;
+  always @(negedge core_rst_n)
+    core_reset_applied = 1'b1;
+
   always @(posedge core_clk) begin
-    if (!reset_seen)
+    if (!reset_seen || !core_reset_applied)
       ;
     else if (core_rst_n == 1'b0 || core_since_release < 3) begin
       if (mac_tready !== 1'b0 || sch_grant_ready !== 1'b0 || sch_ack_ready !== 1'b0)

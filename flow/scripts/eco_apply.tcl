@@ -200,7 +200,6 @@ if {$chained != [llength $scan_flops]} {
 puts "Scan chains traced: $chain_count, $chained flops"
 
 # CLOCK GATES AND TIES OF THE PATCH
-global_route -start_incremental
 set scan_enable [[[$block findInst [lindex $scan_flops 0]] findITerm SCE] getNet]
 set created {}
 set ties 0
@@ -709,13 +708,19 @@ if {min([slack_ns slow min], [slack_ns fast min]) < min(0.0, $start_hold)} {
 }
 
 # ROUTING
+# Incremental global routing crashed (updateDirtyRoutes) once the patch had removed cells, so the changed nets get
+# their guides from a global route of the whole block, and every net that keeps its wires loses its guide
 place_changed_cells $start_cells
 destroy_changed_wires $start_cells $start_nets
-global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
+global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT)
 keep_routed_wires
 detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
 set antenna_rounds [antenna_passes $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)]
 puts "Antenna rounds: $antenna_rounds"
+source $::env(FLOW_SCRIPTS)/open_nets.tcl
+if {[route_open_nets $::env(ROUTE_DRC_REPORT)] > 0} {
+    error "open nets are left after three passes"
+}
 
 # SCAN CHAIN FILE
 set file [open $::env(SCAN_CHAINS) w]
