@@ -106,7 +106,7 @@ eco: route
 reroute: eco
 	INPUT_DB=$(FLOW_BUILD)/eco.odb STAGE_DB=$(FLOW_BUILD)/reroute.odb ROUTE_DRC_REPORT=$(FLOW_BUILD)/reroute_drc.rpt \
 	  $(BACK_STAGE) $(FLOW_BUILD)/reroute.stamp --log $(FLOW_BUILD)/reroute.log \
-	  --inputs $(FLOW_BUILD)/eco.odb flow/scripts/reroute.tcl flow/scripts/open_nets.tcl $(TCL_COMMON) \
+	  --inputs $(FLOW_BUILD)/eco.odb flow/scripts/reroute.tcl flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl $(TCL_COMMON) \
 	  --outputs $(FLOW_BUILD)/reroute.odb -- $(OPENROAD) flow/scripts/reroute.tcl
 
 # FINAL DATABASE AND HAND-OFF VIEWS
