@@ -37,7 +37,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift gates cts clock-tree route eco reroute finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -109,11 +109,21 @@ reroute: eco
 	  --inputs $(FLOW_BUILD)/eco.odb flow/scripts/reroute.tcl flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl $(TCL_COMMON) \
 	  --outputs $(FLOW_BUILD)/reroute.odb -- $(OPENROAD) flow/scripts/reroute.tcl
 
+# ROUTER MARKERS
+# Nets of the markers that the open-net passes left are routed again with their neighbours
+markers: reroute
+	INPUT_DB=$(FLOW_BUILD)/reroute.odb STAGE_DB=$(FLOW_BUILD)/markers.odb START_DRC_REPORT=$(FLOW_BUILD)/reroute_drc.rpt \
+	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/markers_drc.rpt \
+	  $(BACK_STAGE) $(FLOW_BUILD)/markers.stamp --log $(FLOW_BUILD)/markers.log \
+	  --inputs $(FLOW_BUILD)/reroute.odb $(FLOW_BUILD)/reroute_drc.rpt flow/scripts/markers.tcl flow/scripts/router_markers.tcl flow/scripts/open_nets.tcl \
+	    flow/scripts/eco_round.tcl $(TCL_COMMON) \
+	  --outputs $(FLOW_BUILD)/markers.odb -- $(OPENROAD) flow/scripts/markers.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: reroute
-	INPUT_DB=$(FLOW_BUILD)/reroute.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: markers
+	INPUT_DB=$(FLOW_BUILD)/markers.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/reroute.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/markers.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl

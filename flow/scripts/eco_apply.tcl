@@ -718,10 +718,17 @@ detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose
 set antenna_rounds [antenna_passes $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)]
 puts "Antenna rounds: $antenna_rounds"
 source $::env(FLOW_SCRIPTS)/open_nets.tcl
-# Nets still open are left to sign-off's parasitics and LVS checks, which fail on them
+source $::env(FLOW_SCRIPTS)/router_markers.tcl
+# Nets still open and markers still standing are left to sign-off's parasitics, routing, DRC and LVS checks,
+# which fail on them
+set left [route_open_nets $::env(ROUTE_DRC_REPORT)]
+set markers [route_marker_nets $::env(ROUTE_DRC_REPORT)]
 set left [route_open_nets $::env(ROUTE_DRC_REPORT)]
 if {$left > 0} {
     puts "OPEN NETS LEFT: $left"
+}
+if {$markers > 0} {
+    puts "ROUTER MARKERS LEFT: $markers"
 }
 
 # SCAN CHAIN FILE
