@@ -37,7 +37,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -119,11 +119,21 @@ markers: reroute
 	    flow/scripts/eco_round.tcl $(TCL_COMMON) \
 	  --outputs $(FLOW_BUILD)/markers.odb -- $(OPENROAD) flow/scripts/markers.tcl
 
+# SETTLED ROUTE
+# Antennas that the passes above broke, and the open nets and markers that their repair leaves
+settle: markers
+	INPUT_DB=$(FLOW_BUILD)/markers.odb STAGE_DB=$(FLOW_BUILD)/settle.odb START_DRC_REPORT=$(FLOW_BUILD)/markers_drc.rpt \
+	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/settle_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/settle_antennas.rpt \
+	  $(BACK_STAGE) $(FLOW_BUILD)/settle.stamp --log $(FLOW_BUILD)/settle.log \
+	  --inputs $(FLOW_BUILD)/markers.odb $(FLOW_BUILD)/markers_drc.rpt flow/scripts/settle.tcl flow/scripts/settle_routing.tcl \
+	    flow/scripts/router_markers.tcl flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl $(TCL_COMMON) \
+	  --outputs $(FLOW_BUILD)/settle.odb -- $(OPENROAD) flow/scripts/settle.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: markers
-	INPUT_DB=$(FLOW_BUILD)/markers.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: settle
+	INPUT_DB=$(FLOW_BUILD)/settle.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/markers.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/settle.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl

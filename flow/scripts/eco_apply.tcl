@@ -721,9 +721,11 @@ source $::env(FLOW_SCRIPTS)/open_nets.tcl
 source $::env(FLOW_SCRIPTS)/router_markers.tcl
 # Nets still open and markers still standing are left to sign-off's parasitics, routing, DRC and LVS checks,
 # which fail on them
-set left [route_open_nets $::env(ROUTE_DRC_REPORT)]
-set markers [route_marker_nets $::env(ROUTE_DRC_REPORT)]
-set left [route_open_nets $::env(ROUTE_DRC_REPORT)]
+source $::env(FLOW_SCRIPTS)/settle_routing.tcl
+lassign [settle_routing $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)] antennas left markers
+if {$antennas > 0} {
+    puts "ANTENNA NETS LEFT: $antennas"
+}
 if {$left > 0} {
     puts "OPEN NETS LEFT: $left"
 }
