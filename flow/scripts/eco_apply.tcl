@@ -714,11 +714,18 @@ place_changed_cells $start_cells
 destroy_changed_wires $start_cells $start_nets
 global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT)
 keep_routed_wires
-detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
-set antenna_rounds [antenna_passes $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)]
-puts "Antenna rounds: $antenna_rounds"
+# The guides of this global route are new, so some kept wires run over new cells' pins and cannot move: in the
+# first ECO 1 run the passes fell only from 6,841 to 660 markers (522 Metal2 shorts) in six iterations of six
+# minutes each. The first detailed route stops after six iterations, and the marker pass then routes both nets of
+# each marker again with their neighbours, before any antenna pass.
+detailed_route -droute_end_iter 6 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
 source $::env(FLOW_SCRIPTS)/open_nets.tcl
 source $::env(FLOW_SCRIPTS)/router_markers.tcl
+route_open_nets $::env(ROUTE_DRC_REPORT)
+route_marker_nets $::env(ROUTE_DRC_REPORT)
+route_open_nets $::env(ROUTE_DRC_REPORT)
+set antenna_rounds [antenna_passes $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)]
+puts "Antenna rounds: $antenna_rounds"
 # Nets still open and markers still standing are left to sign-off's parasitics, routing, DRC and LVS checks,
 # which fail on them
 source $::env(FLOW_SCRIPTS)/settle_routing.tcl
