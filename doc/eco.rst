@@ -436,3 +436,72 @@ vector files in the run ``vectors,turn,tail``:
 Each test was seen to fail on a wrong design: ``turn`` on the base RTL and on
 a ``ufa_eco1`` without the run queue compare, ``tail`` on a ``ufa_eco2``
 without the ``open_ok`` term in the replay fit test.
+
+
+Implementation
+==============
+
+Each revision is built by make from the final routed database of its start
+(``make ufa_eco1-gds``, ``make ufa_eco2-gds``); the base's RTL, tests and
+scripts stay as they are.
+
+1. ``ufa_eco1-rtl``: the frozen sources are copied to the revision's build
+   folder and the patches in ``eco/`` applied in order (ECO 2's on top of ECO
+   1's); a patch that does not apply stops the stage.
+2. ``ufa_eco1-synth``: the base's synthesis, settings unchanged, on the
+   patched copy.
+3. ``ufa_eco1-patch`` (``flow/eco_diff.py``): the changed logic. Registers
+   match by name between the start's netlist and the new one. The endpoints
+   whose next-state logic differs are found by simulation and structure, the
+   new netlist's cones of those endpoints are cut at every net that equals a
+   start net (by structure, or by simulation and then a SAT proof), and the
+   logic between the cuts is synthesized again alone and proved equal to the
+   cone it replaces. The result is a list of gates, registers and cut points
+   in ``patch.json``.
+4. ``ufa_eco1-route`` (``flow/scripts/eco_apply.tcl``): the patch is mapped
+   into the routed database by readable edits, cells found by name: new
+   gates and flops are created and connected, the changed endpoints are
+   reconnected, start gates left without loads are swept, and the new flops
+   go on an existing gated leaf of the packer's clock gate and into the scan
+   chain of their nearest flop. Repairs run only where the patch leaves a
+   miss that the start did not have. New and resized cells are legalized with
+   every other cell locked; wires are removed only on changed nets and on
+   nets whose lower-layer guide covers a new cell; detailed routing, marker,
+   open-net and antenna passes follow, and the database is written before
+   any extraction.
+5. ``ufa_eco1-finish`` and ``ufa_eco1-gds``: fill, netlist, abstract, SPEF
+   and GDS as the base's.
+
+Frozen and disturbance
+----------------------
+
+Sign-off's ``[frozen]`` table of each revision compares against its start's
+final database: ports, pins, pin order, outline and clock tree, with the new
+flops of ECO 1 named as new sinks. Its goal ``cells_disturbed`` is the cells
+added plus the cells moved, at most 300.
+
+ECO 1 does not meet it. The patch methods tried, each on the same netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Method
+     - New gates
+     - Note
+   * - Copy of the new netlist's fan-in cones of the 14 changed endpoints
+     - 761
+     - cones reach back to registers
+   * - Cones cut at nets equal to start nets
+     - 681
+     - 570 start nets reused by structure, 143 by simulation and proof
+   * - Cut cones synthesized again alone (``area_rewrite``), proved equal
+     - 530
+     - and 7 flops; the stage in make
+
+The ECO 1 patch therefore creates 537 cells and sweeps 295 start cells. The
+rule itself is a small counter and a compare, but synthesis spread the new
+queue choice through the selector's length, offset and frame-ID logic, and
+every gate on a changed cone is new. ECO 2 creates 171 gates and no flop.
+The figures measured on each revision's layout are in the README and in
+runs/release_revisions.rst.

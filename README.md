@@ -15,108 +15,120 @@ buffer (four 2P 512x32), the retransmit store (two 1P 512x64), its descriptors
 
 ![Final layout](doc/img/ufa_final.png)
 
-The picture is the final layout of run `second_pass` (scripts of commit
-eea9905): frame buffer column west of centre with channels A and B, the
+The picture is the final layout of the base, run `release_pass` (commit
+2b6f9e4): frame buffer column west of centre with channels A and B, the
 retransmit column east with channel C between `rt0` and `rt1`, `rtdesc`
 north, `prof` south. The bands behind the macros' backs, under placement
-blockages, hold only fill. It is drawn by `scripts/layout_picture.py`.
+blockages, hold only fill. doc/img/ufa_clock.png shows the routed clock nets
+of the same layout. Both are drawn by scripts/layout_picture.py and
+scripts/clock_picture.py.
 
-## Status
+## Status: release 1.0
 
-The design is **not signed off**. The first full pass is complete: the
-flow ran from synthesis to GDS with the routed ECO stage, and
-`signoff run signoff/ufa.toml` ran in full on it, both modes and every
-check group (run `second_pass`, runs/second_pass.rst). It ended SIGNOFF FAIL
-with 24 checks passed and slack, clocks, electrical, routing and drc
-failed; each failure now stands in signoff/pending with its figure and
-cause, and a second run of the command on the same layout with that list
-reads SIGNOFF OPEN (25 passed; open: routing, drc, slack, clocks,
-electrical).
-The main cause is the clock tree: one clock gate inferred by synthesis
-serves registers in both frame-buffer channels, its output runs round
-`fb1` and `fb2`, and 209 sinks arrive up to 5.4 ns.
+Release 1.0 is the best state after the listed misses. **No level is signed
+off**: `signoff run` reads SIGNOFF OPEN for `ufa` (every check passes except
+those under the rows of signoff/pending), and the revisions carry the same
+open rows and the ECO disturbance miss. What is and is not met:
 
-RTL freeze is declared at commit 3d5c085, the last commit that changed
-rtl/ (the RTL of every later commit is the same). The outline that the 44%
-utilization gave is fixed with it: die 2,215.20 x 1,712.34 um, core
-2,195.04 x 1,689.66 um (3,708,871 um2). From here an RTL change needs a
-reason from a report, a review or a failing test.
+- Met at the base, by the whole sign-off run of `release_pass` in both modes:
+  function (bench on RTL and both netlists, coverage, mutants, equivalence of
+  the final netlist to RTL and to synthesis), crossings, structure, hold at
+  every corner, routing, antennas, DRC, LVS, parasitics, IR drop, power,
+  grid, macros, placement, constraints; the project's TopMetal2, four-state
+  reset and scan-shift checks.
+- Not met at the base (signoff/pending, each with its cause and three
+  recorded attempts): setup at slow (-0.662 ns on 15 endpoints), slew and
+  load at slow (31 and 10 pins), clock-pin slew at typical (427 ps on 15
+  pins), and the project's clock-tree check (insertion and skew over 2.7
+  and 0.6 ns).
+- Revisions: see the table below; the ECOs add more cells than the 300 of
+  the limit.
 
-| target (specification) | limit | measured | run | commit |
-|---|---|---|---|---|
-| burst stall cycles, sustained workload | 0 | 0 | sign-off goals | eea9905 |
-| grant to first payload word | at most 11 cycles | 10 | sign-off goals | eea9905 |
-| testbench runs passing, RTL and both netlists | all | 16 of 16 bench items, 24 of 24 gatesim items | `second_pass` | eea9905 |
-| line / branch coverage | 90% / 90% | passes (3 of 3 items) | `second_pass` | eea9905 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | passes, 3 survivors | `second_pass` | eea9905 |
-| final netlist against RTL and synthesis (rtl, equiv) | proved | pass | `second_pass` | eea9905 |
-| crossings, structure | listed schemes | pass | `second_pass` | eea9905 |
-| no control output unknown after reset | 0 cycles | 0 (bad case 413) | `make xcheck` | eea9905 |
-| cells (estimate about 31,000) | see below | 38,781 logic, 49,213 all | `second_pass` | eea9905 |
-| utilization at floorplan | 44% | 44% (49.5% placed) | `second_pass` | eea9905 |
-| setup slack, slow, both modes | 0 ns | -0.873 ns, 41 endpoints | `second_pass` | eea9905 |
-| hold slack, fast, both modes | 0 ns | -0.051 ns, 5 endpoints | `second_pass` | eea9905 |
-| clock insertion, slow, extracted | 2.7 ns | 5.389 ns | `second_pass` | eea9905 |
-| clock skew, slow, SRAM pins included, extracted | 0.6 ns | 3.189 ns | `second_pass` | eea9905 |
-| clock-pin slew, typical | 150 ps | 344 ps on 14 pins | `second_pass` | eea9905 |
-| slew / capacitance, slow | Liberty and SDC | 27 / 19 pins over | `second_pass` | eea9905 |
-| SRAM input delay cells (R10) | as hold needs | 221 at the tree, none added by the ECO | `second_pass` | eea9905 |
-| routing and antennas | clean | antennas clean; 19,317 minimum-area and 7 spacing markers | `second_pass` | eea9905 |
-| DRC / LVS | clean | LVS passes; DRC 61,543 minimum-area and 3 M2.b markers | `second_pass` | eea9905 |
-| static IR drop per rail | 3% | passes | `second_pass` | eea9905 |
-| no shape on TopMetal2 | 0 | 0 of 432,451 shapes (bad case fails) | `scripts/check_topmetal2.py` | eea9905 |
-| scan shift through every chain | 0 errors | 0 on the stitched and the final netlist, 4 loads of 1,010 shifts (swapped chain file fails) | `scripts/scan_shift_sim.py` | eea9905 |
-| idle power over full load | at most 15% | 5.6% (idle 2.99 mW, load 53.0 mW; swapped windows fail) | `scripts/idle_power.tcl` | eea9905 |
+RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
+1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
 
-`WINDOW` is 64. The first synthesis counted 44,487 logic cells at the planned
-128, and 64, the smallest legal value, comes nearest the estimate of about
-31,000 (runs/window64_placement.rst). The locked limits give `cells = 62000`,
-twice that estimate; the row `locked_cells` in signoff/pending records it.
-The SDC sets no `set_max_transition -clock_path`, so the project's own
-clock-tree slew check is not needed; sign-off's clock-pin slew at typical
-is the one in the table.
+### Targets of the base `ufa`
+
+Figures are from run `release_pass` (runs/release_pass.rst): the flow at
+commit 2b6f9e4 from an empty build folder, `signoff run signoff/ufa.toml -j 6
+--record` on its final layout (runs/signoff.csv), and the project's checks.
+
+| target (specification) | limit | measured | source |
+|---|---|---|---|
+| burst stall cycles, sustained workload | 0 | 0 | sign-off goals |
+| grant to first payload word | at most 11 cycles | 9 (latency 10) | sign-off goals |
+| testbench runs, RTL / gate netlists | all pass | 15 of 15 / 22 of 22 items | bench, gatesim |
+| line / branch coverage | 90% / 90% | pass (3 of 3 items) | coverage |
+| mutants caught, all / control | bars of the limits | 30 of 30 / 18 of 20 (two argued in doc/design_review.rst) | mutants |
+| final netlist against RTL and synthesis | proved | pass | rtl, equiv |
+| crossings, structure | listed schemes | pass | crossings, structure |
+| no control output unknown after reset | 0 cycles | 0 (bad case fails) | `make xcheck` |
+| cells (estimate about 31,000; locked ceiling 62,000) | 62,000 | 49,213 synthesized | size |
+| setup slack, slow, both modes | 0 ns | **-0.662 ns**, 15 of 15,327 endpoints | slack |
+| hold slack, every corner, both modes | 0 ns | met | slack |
+| slew / load, slow | Liberty and SDC | **31 / 10 pins over** | electrical |
+| clock-pin slew, typical | 150 ps | **427 ps on 15 pins** | clocks |
+| clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.252 / 0.996 ns** (earliest `rtdesc` A_CLK 2.255 ns, latest `retransmit.ack_pipe.candidate_index[2]` 3.252 ns) | scripts/clock_tree_check.tcl |
+| routing, antennas, DRC, LVS | clean, no waiver | @DRC@ | routing, antenna, drc, lvs |
+| static IR drop per rail | 3% | pass | ir |
+| no shape on TopMetal2 | 0 | 0 of 521,448 shapes (a strap case fails) | scripts/check_topmetal2.py |
+| scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,010 shifts (swapped chain file fails) | scripts/scan_shift_sim.py |
+| idle power over full load | at most 15% | @IDLE@ | scripts/idle_power.tcl |
+
+### Revisions `ufa_eco1` and `ufa_eco2`
+
+Each revision is an ECO on the final database of its start (`ufa` for
+`ufa_eco1`, `ufa_eco1` for `ufa_eco2`): the patched RTL is synthesized, the
+changed logic is found by comparing the two netlists and proved, and it is
+mapped into the routed database, placed beside its logic and routed
+incrementally (doc/eco.rst, Implementation). Figures from the runs
+`release_eco1` and `release_eco2` (runs/release_revisions.rst).
+
+@REVISIONS@
+
+The sign-off command has not been run on any level from a clean checkout
+with `make signoff` in one go; each level's figures come from the stages
+run one after another in one build folder, which is what `make signoff` runs.
 
 Closed:
 
-- the specification (doc/plan.rst, doc/interface.rst), the review table
-  (doc/design_review.rst), the integration notes (doc/integration.rst);
+- the specification (doc/plan.rst, doc/interface.rst, doc/eco.rst), the
+  review table (doc/design_review.rst), the integration notes
+  (doc/integration.rst);
 - the two Murphi models of the retransmit protocol (`make model`, outside CI);
-- the Python reference model, its receiver and twelve directed vector cases;
-- RTL of every unit and the testbench: every run passes on the RTL and both
-  netlists, coverage and mutants over their bars, coverage in CI;
-- constraints for `func` and `shift`, synthesis with registers kept apart,
-  floorplan with blockages behind the macros, scan replacement, grid,
-  placement, eight scan chains stitched by placement, clock tree, routing,
-  the routed ECO stage, fill, GDS and the hand-off SPEF, LEF, netlist and
-  SDC;
-- the first full sign-off run in both modes, with its pending list;
-- sign-off extraction reproduced by the flow's own (worst slacks to the
-  picosecond, run `first_signoff`), and layer capacitance fitted to it.
+- the Python reference model with its revision option, its receiver and the
+  directed vector cases;
+- RTL of every unit and the testbench, on the base and on both revisions;
+- constraints for `func` and `shift`, synthesis, floorplan, scan, grid,
+  placement, scan stitching, clock gate copies, clock tree with the SRAM
+  branch, routing, the incremental routed ECO, the open-net, router-marker
+  and settle stages, fill, GDS and the hand-off views by make;
+- the functional ECO stages of both revisions, their patches proved equal to
+  the patched RTL's synthesis;
+- routing, DRC and LVS of the base clean with no waiver (run
+  `release_pass`).
 
-Open:
+Open (each in signoff/pending with its figure, cause and attempts):
 
-- the clock tree: a clock gate whose sinks lie on both sides of a macro needs
-  a copy on each side before the tree is built; insertion 5.389 ns and skew
-  3.189 ns against 2.7 and 0.6, clock-pin slew at typical 344 ps on 14 pins;
-- setup (-0.873 ns) and hold (-0.051 ns): the routed ECO routes the whole
-  block again in each round, which undoes most of its repairs (it closed the
-  setup miss from -0.613 to -0.414 ns in its first round and ended at
-  -0.873 ns); an ECO that keeps the untouched wires is still to be found;
-- routing and DRC minimum-area markers, from the ECO stage writing its
-  database after extraction; the stage is mended (commit after eea9905) and
-  has not run since;
-- slew and capacitance on 27 and 19 pins at slow;
-- the hand-off Liberty views of this layout are written by hand-run
-  commands of the views stage, not yet by `make views`, and `make signoff`
-  has not run from a clean checkout;
-- a run of fragments of 1 to 4 bytes back to back stalls the egress, because
-  the packer's selector makes one decision every two cycles; the workload and
-  every bench run use larger frames and show no stall;
-- the cell count is above the specification's estimate;
-- three mutants survive: one needs a take pulse in the exact cycle after a
-  release meets the candidate of window entry 29, and two (the emit stage's
-  `padding` in `head_new`, the ack pipe's `active`) showed no effect at the
-  ports in the cases tried.
+- setup -0.662 ns on 15 endpoints at slow: clock gate `_83201_` and its six
+  copies share one enable net across the frame-buffer column, driven by a
+  `sg13g2_buf_1` (0.425 pF); the next full run should buffer each copy's
+  enable in the clock gate stage;
+- slew (31 pins) and load (10 pins) at slow: the same net, SRAM data inputs
+  fed by write-data registers that drive two macros, four placement buffers
+  on long nets;
+- clock-pin slew at typical, 427 ps on 15 pins: lone free registers hang on
+  a level-4 buffer of the free tree that drives sinks 1,000 um apart;
+- clock insertion and skew over 2.7 and 0.6 ns: the tree below the
+  retransmit unit's gate is eight buffer levels deep;
+- ECO disturbance: ECO 1 adds 537 cells against the limit of 300, after
+  three patch methods (cone copy 761, cut points 681, resynthesis 530 gates
+  and 7 flops);
+- a run of frames of 1 to 7 bytes back to back stalls the egress (`make
+  short-frames`, a listed failing case); the selector's fix is not taken on
+  the frozen RTL;
+- two control mutants survive (100 and 108); doc/design_review.rst argues
+  them as equivalent at the ports, by reasoning, not proof.
 
 ## Layout of the repository
 
@@ -151,10 +163,13 @@ folder.
 
 Other targets: `make vectors` (regenerates tests/cases/*.vec), `make model`,
 `make mutants`, `make groute` (congestion probe), `make xcheck`, the back-end
-stages `make stitch cts route eco finish gds views`, `make handoff` and
+stages `make stitch gates cts route eco reroute markers settle finish gds
+views`, the checks `make back-checks`, each revision's `make ufa_eco1-gds`,
+`ufa_eco1-views` and `ufa_eco1-checks` (and the same for `ufa_eco2`),
+`make short-frames` (a listed failing case), `make handoff` and
 `make signoff` (a clean rebuild to GDS, the whole sign-off run and the
 project's own checks; it runs outside CI and takes hours). Each stage is
 redone when the content of its inputs, its settings or its command line
 changes, and the command line holds the thread count: give every call on one
-build folder the same `THREADS` (run `second_pass` used 8), or the stages run
+build folder the same `THREADS` (run `release_pass` used 8), or the stages run
 again.
