@@ -96,12 +96,24 @@ Clocks
 ``core_clk`` (115 MHz) enters at the centre of the south edge. Inside the
 block its insertion delay is at most 2.7 ns and its skew at most 0.6 ns over
 every sink at the slow corner (targets; the present layout misses both, as
-the README says). The MAC and the modulator must build their own
+the README and the figures below say). The MAC and the modulator must build their own
 trees to the same 2.7 ns, from the point that drives the block's ``core_clk``
 pin, so that their port flops and the block's port flops see the same edge.
 The external delays of ``interface.rst`` (3.5 ns MAC, 4.3 ns scheduler, 3.9 ns
 modulator) hold on that basis. The scheduler's larger figure allows for its
 place beyond the MAC.
+
+Measured on the final layout of the base (run ``release_pass``, extracted,
+slow corner, ``scripts/clock_tree_check.tcl``): the 7,092 ``core_clk`` sinks
+arrive from 2.255 ns (``rtdesc`` A_CLK) to 3.252 ns, mean 2.699 ns, skew
+0.996 ns. The SRAM clock pins are set about 0.3 ns ahead of the registers'
+mean on purpose (their read paths bind and their input hold is met by delay
+cells). Until the tree meets its targets, the MAC and the modulator should
+balance to the port flops' own latencies, which the block's Liberty views
+(``make views``, one per corner) carry in their port arcs, rather than to
+2.7 ns; a port flop later than 2.7 ns takes its excess from the external
+budget of ``interface.rst``. The revisions keep the base's tree (sign-off's
+``[frozen]`` clock tree).
 
 ``ring_clk`` (25 MHz) is asynchronous to ``core_clk``. The ring ports have 16 ns
 external delay against it, and the block's ring insertion is reported with
@@ -179,6 +191,20 @@ The block is one node of the chip's register ring.
   frame, because the node takes nothing until it has seen one.
 - ``TIMER.rtt`` is set from the head end's worst round trip, as
   ``interface.rst`` gives under ``TIMER``.
+
+
+Revisions
+=========
+
+``ufa``, ``ufa_eco1`` and ``ufa_eco2`` share the outline, pins and pin order,
+power grid, TopMetal2 reservation and clock tree, and the chip sees one
+footprint; sign-off's ``[frozen]`` table checks each revision against its
+start. They differ in the queue choice, the opening minimum and ``ID``
+(``eco.rst``, ``interface.rst``), in their netlists, Liberty views and SPEF,
+which come from each revision's own layout, and in their scan chains: the
+seven new flops of ``ufa_eco1`` join existing chains, so the chain file of
+each revision (``scan_chains.txt`` in its build folder) must be used for its
+test patterns.
 
 
 Hand-off views

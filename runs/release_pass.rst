@@ -117,3 +117,56 @@ free tree is left to the level above, whose buffer then drives it across the
 die. Fix for the next full run: give such lone free registers a buffer of
 their own before the tree (as the clock gate stage does for gated sinks), or
 put the free registers near the ports behind a gate copy of their own.
+
+Sign-off
+--------
+
+``signoff run signoff/ufa.toml -j 6 --record`` on the final layout (60
+minutes, both modes, every group; runs/signoff.csv holds its figures):
+
+=============== =========================================================
+result          groups
+=============== =========================================================
+pass (24)       lock, design, size, structure, antenna, equiv, crossings,
+                grid, placement, parasitics, corners, constrained,
+                exceptions, sdc, bench (15 of 15), power, coverage, ir,
+                gatesim (22 of 22), macros, rtl, lvs (13 of 13), mutants
+                (30 of 30, control 18 of 20), goals
+open (pending)  slack: setup -0.662 ns at slow, 15 of 15,327 endpoints;
+                hold met at every corner (worst +0.008 ns, fast).
+                electrical: 31 slew and 10 load pins at slow.
+                clocks: clock-pin slew 427 ps at typical on 15 pins
+fail            routing and drc, each only because its pending row (from
+                run second_pass) no longer had anything to hold; the router
+                report and the kit's DRC decks found nothing. The rows are
+                removed.
+=============== =========================================================
+
+Project checks on the same layout (``make scan-shift-final clock-tree-final
+check-topmetal2 xcheck idle-power THREADS=8``):
+
+- scan shift on the final netlist: PASS, 8 chains (7 on ``core_clk``, 1 on
+  ``ring_clk``), 4 loads of 1,010 shifts, 0 errors;
+- clock tree: FAIL, sinks 2.255 to 3.252 ns, mean 2.699 ns, skew 0.996 ns
+  (limits 2.7 and 0.6 ns);
+- TopMetal2: PASS, 0 of 521,448 shapes; the strap case fails;
+- four-state reset: PASS, 0 core cycles with an unknown control output; the
+  unreset case fails with 413;
+- idle power: PASS, standard cells 4.019 mW idle against 55.300 mW under
+  load, 7.3% (limit 15%); the swapped windows fail.
+
+Power, reconciled
+-----------------
+
+Sign-off's power group reads 19.16 mW at the typical corner over the whole
+workload run (4.02 mW in the eight macros, 15.14 mW in standard cells; every
+instance annotated from the run's activity). The idle check reads standard
+cells only, at the typical corner with the same SPEF, in two windows of the
+same workload: load from 176,442 to 235,053 ns (58.6 us, the sustained
+burst) and idle from 235,401 to 237,914 ns. The run is 28,018 cycles
+(243.6 us). The load window alone gives 55.30 mW x 58.6 / 243.6 = 13.30 mW of
+the 15.14 mW average, and the other 185 us at about the idle figure would
+add 3.05 mW, 8% over the average, so the time outside the window runs below
+the idle figure (reset and set-up with the unit gates closed). The load
+window is therefore the run's full-load part, and the 7.3% ratio compares
+idle with full load.

@@ -42,3 +42,22 @@ second_pass,eea9905,detailed route,-0.613,-14.16,-0.243,0,0,,"extracted and read
 second_pass,eea9905,routed ECO,-0.873,-9.54,-0.051,,,,"two rounds, each a whole-block reroute; 0 router violations, but minimum-area patches lost to extraction"
 second_pass,eea9905,sign-off,-0.873,-10.23,-0.051,0,19324,999854,"whole run, both modes, 32 min: 24 checks pass; slack, clocks, electrical, routing, drc fail; DRC 61,546 markers"
 second_pass,eea9905,sign-off with pending,-0.873,-10.23,-0.051,0,19324,999854,"same layout with the pending rows: SIGNOFF OPEN, 25 passed; record 24 of 24 figures within 2%"
+gate_copies,3d1ba61,cts,,,,,,,"clock gate copies, span 180 um: 214 copies; register latency 2.336 to 2.767 ns (estimate); routed and extracted 2.342 to 3.190 ns, skew 0.849 ns"
+gate_sinks_24,3d1ba61,cts,,,,,,,"copies of at most 24 sinks: 259 copies; register latency 2.388 to 2.786 ns (estimate)"
+gate_sinks_6,3d1ba61,cts,,,,,,,"copies of at most 6 sinks, span 80 um: 1,263 copies; register latency 2.556 to 3.009 ns; not taken"
+sram_on_tree,3d1ba61,cts,,,,,,,"SRAM clock pins left on the net for the tree builder: pins 2.492 to 3.360 ns, 0.5 to 0.8 ns after the registers; not taken"
+sram_branch,3d1ba61,cts,,,,,,,"own SRAM clock branch with 22 delay cells: pins within 63 ps of 2.246 ns"
+eco_probe,c2d498b,routed ECO probe,,,,,,,"incremental round: DRT-1010 on 34 nets with extension points; with those wires removed 556,132 violations in the first pass; stopped"
+eco_guides,c2d498b,routed ECO probe,,,,,,,"guides taken off kept nets: 2,331 violations, then 0 in three passes"
+eco_child_extract,c2d498b,routed ECO probe,,,,,,,"extraction in a child process: 3,963 violations, stopped at 111 where kept wires ran over new cells"
+eco_reopen,c2d498b,routed ECO,-0.219,-2.85,-0.060,,0,,"nets over changed cells routed again: 0 violations; 188 cells added, 8,548 nets routed again, 60 minutes at six threads"
+third_pass,d3db6cf,routed ECO,-0.651,-3.41,-0.115,,,,"one incremental round, 400 cells added; 104 nets left open; clock tree 3.248 ns, skew 0.993 ns; figures from notes, logs lost with the machine"
+release_pass,2b6f9e4,cts,0.001,0.00,0.031,,,,"same figures as third_pass; 259 gate copies, 218 SRAM input delay cells"
+release_pass,2b6f9e4,global route,0.024,0.00,-0.031,0,,,"after repair; -1.555 ns and TNS -69.03 ns before"
+release_pass,2b6f9e4,detailed route,-0.442,-3.07,-0.360,,0,,"extracted at the ECO stage's start; 29 slew and 15 load misses"
+release_pass,2b6f9e4,routed ECO,-0.651,-3.41,-0.115,,,,"one round: 400 cells added, 20 moved or resized; 104 nets left open"
+release_pass,2b6f9e4,reroute,,,,,23,,"open nets routed: 0 open, 23 Metal2 shorts left after 15 iterations"
+release_pass,2b6f9e4,markers,,,,,0,,"nets of the 23 shorts and 35 neighbours routed again: 0 markers, 10 open nets routed: 0 open"
+release_pass,2b6f9e4,settle,,,,,0,,"one antenna net (ratio 437) mended: 0 antennas, 0 open, 0 markers"
+release_pass,2b6f9e4,sign-off,-0.6622,-3.058,0.007856,0,0,1003300,"whole run, both modes, 60 min at -j 6: 24 pass; slack, clocks, electrical open; routing and drc fail only on pending rows no longer needed, since removed"
+polish,2b6f9e4,routed ECO probe,0.100,0.00,0.100,,36,,"second round on the rerouted base: repairs reach +0.100 ns on estimates, 20 slew and 10 load left; detailed routing stood at 36 violations and was stopped"

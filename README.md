@@ -26,9 +26,12 @@ scripts/clock_picture.py.
 ## Status: release 1.0
 
 Release 1.0 is the best state after the listed misses. **No level is signed
-off**: `signoff run` reads SIGNOFF OPEN for `ufa` (every check passes except
-those under the rows of signoff/pending), and the revisions carry the same
-open rows and the ECO disturbance miss. What is and is not met:
+off.** The whole sign-off run of the base (run `release_pass`) passed 24
+groups, left slack, clocks and electrical open under their pending rows, and
+failed routing and drc only because their old pending rows no longer held
+anything (the router and the DRC decks found nothing); those rows are now
+removed, so the present list leaves `ufa` open on slack, clocks and
+electrical. What is and is not met:
 
 - Met at the base, by the whole sign-off run of `release_pass` in both modes:
   function (bench on RTL and both netlists, coverage, mutants, equivalence of
@@ -69,11 +72,11 @@ commit 2b6f9e4 from an empty build folder, `signoff run signoff/ufa.toml -j 6
 | slew / load, slow | Liberty and SDC | **31 / 10 pins over** | electrical |
 | clock-pin slew, typical | 150 ps | **427 ps on 15 pins** | clocks |
 | clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.252 / 0.996 ns** (earliest `rtdesc` A_CLK 2.255 ns, latest `retransmit.ack_pipe.candidate_index[2]` 3.252 ns) | scripts/clock_tree_check.tcl |
-| routing, antennas, DRC, LVS | clean, no waiver | @DRC@ | routing, antenna, drc, lvs |
+| routing, antennas, DRC, LVS | clean, no waiver | clean: 0 router markers, 0 antenna nets, DRC and LVS pass | routing, antenna, drc, lvs |
 | static IR drop per rail | 3% | pass | ir |
 | no shape on TopMetal2 | 0 | 0 of 521,448 shapes (a strap case fails) | scripts/check_topmetal2.py |
 | scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,010 shifts (swapped chain file fails) | scripts/scan_shift_sim.py |
-| idle power over full load | at most 15% | @IDLE@ | scripts/idle_power.tcl |
+| idle power over full load | at most 15% | 7.3% (idle 4.019 mW, load 55.300 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
 
 ### Revisions `ufa_eco1` and `ufa_eco2`
 
