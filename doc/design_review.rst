@@ -367,7 +367,9 @@ tests are in ``tests/test_model.py``, and their bench cases are the runs
      - ``[frozen]`` clock tree of ``signoff/ufa_eco1.toml`` with the seven
        flops excepted, and the scan shift simulation through every chain on
        the ECO layout
-     - open, no ECO layout yet
+     - open: the ``ufa_eco1`` layout was not completed (run
+       ``release_eco1``, runs/release_revisions.rst), so neither test has
+       run
 
 Surviving mutants
 =================

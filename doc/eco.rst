@@ -468,7 +468,9 @@ scripts stay as they are.
    every other cell locked; wires are removed only on changed nets and on
    nets whose lower-layer guide covers a new cell; detailed routing, marker,
    open-net and antenna passes follow, and the database is written before
-   any extraction.
+   any extraction. On a final database the nets carry no guides, so the
+   guide test finds no net over the new cells and routing does not converge
+   (runs/release_revisions.rst); the test is to be made on the wires.
 5. ``ufa_eco1-finish`` and ``ufa_eco1-gds``: fill, netlist, abstract, SPEF
    and GDS as the base's.
 
@@ -499,9 +501,9 @@ ECO 1 does not meet it. The patch methods tried, each on the same netlists:
      - 530
      - and 7 flops; the stage in make
 
-The ECO 1 patch therefore creates 537 cells and sweeps 295 start cells. The
+The ECO 1 patch therefore creates 537 cells and sweeps 295 start cells; with
+its repairs, 545 cells are added and 4 moved before routing. The
 rule itself is a small counter and a compare, but synthesis spread the new
 queue choice through the selector's length, offset and frame-ID logic, and
 every gate on a changed cone is new. ECO 2 creates 171 gates and no flop.
-The figures measured on each revision's layout are in the README and in
-runs/release_revisions.rst.
+Neither revision has a layout yet (README, runs/release_revisions.rst).

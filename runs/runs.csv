@@ -61,3 +61,6 @@ release_pass,2b6f9e4,markers,,,,,0,,"nets of the 23 shorts and 35 neighbours rou
 release_pass,2b6f9e4,settle,,,,,0,,"one antenna net (ratio 437) mended: 0 antennas, 0 open, 0 markers"
 release_pass,2b6f9e4,sign-off,-0.6622,-3.058,0.007856,0,0,1003300,"whole run, both modes, 60 min at -j 6: 24 pass; slack, clocks, electrical open; routing and drc fail only on pending rows no longer needed, since removed"
 polish,2b6f9e4,routed ECO probe,0.100,0.00,0.100,,36,,"second round on the rerouted base: repairs reach +0.100 ns on estimates, 20 slew and 10 load left; detailed routing stood at 36 violations and was stopped"
+eco1_probe,068976e,revision ECO probe,0.003,,0.036,,0,,"ECO 1 on a database from the base's route.odb: 537 cells created, 295 swept, 4,597 nets routed again over new cells, 0 violations before the antenna passes; stopped in the open-net pass"
+release_eco1,2b6f9e4,revision ECO,0.003,,0.036,,660,,"attempt 1 on the release base: 545 added, 4 moved; 0 nets found over new cells (no guides in a final database); 660 violations after six of 30 iterations; stopped"
+release_eco1,9c13e41,revision ECO,0.003,,0.036,,621,,"attempt 2: six iterations, then the marker pass on 621 markers: stood at 621 (516 Metal2 shorts); stopped; cause in runs/release_revisions.rst"

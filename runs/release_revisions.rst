@@ -1,0 +1,85 @@
+Revisions on the release base: ECO 1 layout not completed
+=========================================================
+
+``make ufa_eco1-gds THREADS=8`` on the final database of run
+``release_pass``. The patched RTL, its synthesis and the functional patch
+were built by make (``ufa_eco1-rtl``, ``-synth``, ``-patch``, and the same
+for ``ufa_eco2``); the routed ECO stage of ``ufa_eco1`` did not finish, so
+neither revision has a layout, and sign-off has run on them only in CI's
+``lock,design,bench`` (pass).
+
+Patch
+-----
+
+=============================== ===================================
+figure                          value
+=============================== ===================================
+ECO 1 patch                     14 changed endpoints; 681 gates
+                                between cut points, 530 after
+                                resynthesis alone (proved equal),
+                                and 7 flops
+ECO 2 patch (on ECO 1)          31 changed endpoints; 212 gates,
+                                171 after resynthesis, no flop
+ECO 1 in the database           537 cells created, 295 start cells
+                                swept, 14 endpoints reconnected, 27
+                                cut drivers replaced
+repairs, estimate               setup -0.701 ns after the patch,
+                                +0.003 ns after repair; hold +0.036
+                                / +0.008 ns
+legalized                       545 cells added, 4 moved or
+                                resized, max displacement 157.8 um
+=============================== ===================================
+
+The disturbance is over the limit of 300 before routing (545 added, 4
+moved).
+
+Probe ``eco1_probe``
+--------------------
+
+The stage on a database made from the base's ``route.odb`` (before the
+base's own ECO round), four threads: the patch went in as above, 4,597 nets
+over the new cells were routed again with the changed ones, and detailed
+routing reached 0 violations before its antenna passes; the probe was
+stopped in its open-net pass to free the cores.
+
+Attempt 1: whole first detailed route
+-------------------------------------
+
+Detailed routing fell from 6,841 violations to 660 (522 Metal2 shorts) in
+six iterations of six minutes each, with 24 more allowed; stopped.
+
+Attempt 2: six iterations, then marker passes
+---------------------------------------------
+
+The first detailed route stopped at six iterations (636 violations), and the
+marker pass routed again the 350 nets that its 621 markers named and 773
+more. Its own detailed route went from 4,368 violations to 621 in four
+iterations and stayed at 621 (516 Metal2 shorts) for the rest; stopped.
+
+Cause
+-----
+
+The log of attempt 2 reads ``routed again over changed cells: 0``, against
+4,597 in the probe. A test on the base's final database (``global_route``
+in a session of its own) showed why: the nets of the final database carry
+no guides (56,895 nets with wires, 1 with a guide), because every routing
+pass clears the guides of the nets that keep their wires, and
+``global_route`` gives guides only to nets without a wire. The stage decides
+which kept wires lie over new cells from their guides, so on a final
+database it finds none, and the kept wires over the new cells' pins stay as
+shorts. The marker pass has the same fault: it removes the named nets' wires
+after its global route, so those nets get no guide either (how the router
+then treated them in attempt 2 was not traced). On the base the marker stage
+still ended clean: its pass left 10 nets open, and the open-net pass, which
+runs its global route while they have no wire, routed them.
+
+Fix for the next run, not yet written: decide which kept nets cross new
+cells from their wires, not their guides, and remove every wire to be routed
+again before the global route, so that those nets get guides.
+
+Not run
+-------
+
+``ufa_eco1`` and ``ufa_eco2`` layouts, their sign-off runs, their project
+checks (scan shift on the ECO netlist, clock tree, TopMetal2, four-state
+reset, idle power) and their hand-off views.

@@ -44,8 +44,8 @@ electrical. What is and is not met:
   load at slow (31 and 10 pins), clock-pin slew at typical (427 ps on 15
   pins), and the project's clock-tree check (insertion and skew over 2.7
   and 0.6 ns).
-- Revisions: see the table below; the ECOs add more cells than the 300 of
-  the limit.
+- Revisions: function, benches and proved patches are in; their layouts
+  are not (see below).
 
 RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
 1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
@@ -84,10 +84,21 @@ Each revision is an ECO on the final database of its start (`ufa` for
 `ufa_eco1`, `ufa_eco1` for `ufa_eco2`): the patched RTL is synthesized, the
 changed logic is found by comparing the two netlists and proved, and it is
 mapped into the routed database, placed beside its logic and routed
-incrementally (doc/eco.rst, Implementation). Figures from the runs
-`release_eco1` and `release_eco2` (runs/release_revisions.rst).
+incrementally (doc/eco.rst, Implementation). **Neither revision has a
+layout yet** (run `release_eco1`, runs/release_revisions.rst): the routed ECO
+stage of `ufa_eco1` did not converge on the release base and was stopped
+twice, at 660 and at 621 router violations. Its cause is found: the final
+database's nets carry no global-route guides, so the stage's test for kept
+wires over new cells found none; the fix (decide from the wires, and remove
+wires before the global route) is not yet written.
 
-@REVISIONS@
+| target | limit | `ufa_eco1` | `ufa_eco2` | source |
+|---|---|---|---|---|
+| bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | CI, `make revision-bench` |
+| patch proved equal to the patched RTL's synthesis | proved | 530 gates and 7 flops, proved | 171 gates, proved | `ufa_eco1-patch`, `ufa_eco2-patch` |
+| cells added plus moved | at most 300 | **549 before routing** (545 added, 4 moved) | not built | `release_eco1` log |
+| setup / hold, estimate after the patch's repairs | 0 ns | +0.003 / +0.008 ns | not built | `release_eco1` log |
+| layout, sign-off run, project checks, views | as the base | **not built** | **not built** | |
 
 The sign-off command has not been run on any level from a clean checkout
 with `make signoff` in one go; each level's figures come from the stages
@@ -106,8 +117,8 @@ Closed:
   placement, scan stitching, clock gate copies, clock tree with the SRAM
   branch, routing, the incremental routed ECO, the open-net, router-marker
   and settle stages, fill, GDS and the hand-off views by make;
-- the functional ECO stages of both revisions, their patches proved equal to
-  the patched RTL's synthesis;
+- the patched sources, synthesis and proved functional patches of both
+  revisions;
 - routing, DRC and LVS of the base clean with no waiver (run
   `release_pass`).
 
@@ -124,7 +135,12 @@ Open (each in signoff/pending with its figure, cause and attempts):
   a level-4 buffer of the free tree that drives sinks 1,000 um apart;
 - clock insertion and skew over 2.7 and 0.6 ns: the tree below the
   retransmit unit's gate is eight buffer levels deep;
-- ECO disturbance: ECO 1 adds 537 cells against the limit of 300, after
+- the revisions' layouts: the routed ECO stage does not converge on a final
+  database (runs/release_revisions.rst), so neither revision is routed,
+  signed off or given its views; `make handoff` and `make signoff` run that
+  stage as it is and would spend hours in it for a layout with router
+  violations;
+- ECO disturbance: ECO 1 adds 545 cells against the limit of 300, after
   three patch methods (cone copy 761, cut points 681, resynthesis 530 gates
   and 7 flops);
 - a run of frames of 1 to 7 bytes back to back stalls the egress (`make
