@@ -470,7 +470,8 @@ scripts stay as they are.
    open-net and antenna passes follow, and the database is written before
    any extraction. On a final database the nets carry no guides, so the
    guide test finds no net over the new cells and routing does not converge
-   (runs/release_revisions.rst); the test is to be made on the wires.
+   (runs/release_revisions.rst). The stage now decides from the nets' wire
+   shapes (``wire_reopen.tcl``); it has not yet run with that change.
 5. ``ufa_eco1-finish`` and ``ufa_eco1-gds``: fill, netlist, abstract, SPEF
    and GDS as the base's.
 

@@ -68,7 +68,7 @@ $1-route: $1-patch $$($1_START_FINAL_TARGET)
 	  ANTENNA_REPORT=$$($1_BUILD)/antennas.rpt \
 	  $$(ECO_APPLY_STAGE) $$($1_BUILD)/route.stamp --log $$($1_BUILD)/route.log \
 	  --inputs $$($1_START_FINAL)/ufa.odb $$($1_START_FINAL)/ufa_slow.spef $$($1_START_FINAL)/ufa_fast.spef \
-	    $$($1_BUILD)/patch.json flow/scripts/eco_apply.tcl flow/scripts/eco_round.tcl flow/scripts/open_nets.tcl flow/scripts/router_markers.tcl flow/scripts/settle_routing.tcl $$(BACK_COMMON) $$(CONSTRAINTS) \
+	    $$($1_BUILD)/patch.json flow/scripts/eco_apply.tcl flow/scripts/eco_round.tcl flow/scripts/open_nets.tcl flow/scripts/router_markers.tcl flow/scripts/wire_reopen.tcl flow/scripts/settle_routing.tcl $$(BACK_COMMON) $$(CONSTRAINTS) \
 	  --outputs $$($1_BUILD)/route.odb $$($1_BUILD)/scan_chains.txt \
 	  -- $$(OPENROAD) flow/scripts/eco_apply.tcl
 

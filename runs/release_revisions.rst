@@ -73,9 +73,14 @@ then treated them in attempt 2 was not traced). On the base the marker stage
 still ended clean: its pass left 10 nets open, and the open-net pass, which
 runs its global route while they have no wire, routed them.
 
-Fix for the next run, not yet written: decide which kept nets cross new
-cells from their wires, not their guides, and remove every wire to be routed
-again before the global route, so that those nets get guides.
+Fix for the next run (flow/scripts/wire_reopen.tcl, used by the revisions'
+ECO stage): decide which kept nets cross new cells from their Metal1 and
+Metal2 wire shapes, not their guides, remove every wire to be routed again
+before the global route, so that those nets get guides, and take the guides
+off the kept nets after it; the marker pass of the stage does the same. It
+was run only on its own, on the base's final database with 300 packer cells
+standing in for new ones: 3,708 nets found in 7 s. The revision stage has not
+run with it.
 
 Not run
 -------

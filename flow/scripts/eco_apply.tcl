@@ -710,17 +710,19 @@ if {min([slack_ns slow min], [slack_ns fast min]) < min(0.0, $start_hold)} {
 # ROUTING
 # Incremental global routing crashed (updateDirtyRoutes) once the patch had removed cells, so the changed nets get
 # their guides from a global route of the whole block, and every net that keeps its wires loses its guide
-place_changed_cells $start_cells
-destroy_changed_wires $start_cells $start_nets
-global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT)
-keep_routed_wires
-# The guides of this global route are new, so some kept wires run over new cells' pins and cannot move: in the
-# first ECO 1 run the passes fell only from 6,841 to 660 markers (522 Metal2 shorts) in six iterations of six
-# minutes each. The first detailed route stops after six iterations, and the marker pass then routes both nets of
-# each marker again with their neighbours, before any antenna pass.
-detailed_route -droute_end_iter 6 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
+# The start is a final database, whose nets carry no guides, so the nets over new or moved cells are found from
+# their wires (wire_reopen.tcl, which also replaces the marker pass) and lose them before the global route gives
+# them guides. With the guide test, run release_eco1 found no such net and routing stood at 621 markers; on a
+# database that still had its guides (probe eco1_probe) the same patch routed to 0.
 source $::env(FLOW_SCRIPTS)/open_nets.tcl
 source $::env(FLOW_SCRIPTS)/router_markers.tcl
+source $::env(FLOW_SCRIPTS)/wire_reopen.tcl
+place_changed_cells $start_cells
+destroy_changed_wires $start_cells $start_nets
+reopen_wires_over [cell_boxes $::eco_changed_cells] "changed cells"
+global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT)
+clear_kept_guides
+detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
 route_open_nets $::env(ROUTE_DRC_REPORT)
 route_marker_nets $::env(ROUTE_DRC_REPORT)
 route_open_nets $::env(ROUTE_DRC_REPORT)
