@@ -38,12 +38,15 @@ electrical. What is and is not met:
   the final netlist to RTL and to synthesis), crossings, structure, hold at
   every corner, routing, antennas, DRC, LVS, parasitics, IR drop, power,
   grid, macros, placement, constraints; the project's TopMetal2, four-state
-  reset and scan-shift checks.
-- Not met at the base (signoff/pending, each with its cause and three
-  recorded attempts): setup at slow (-0.662 ns on 15 endpoints), slew and
-  load at slow (31 and 10 pins), clock-pin slew at typical (427 ps on 15
-  pins), and the project's clock-tree check (insertion and skew over 2.7
-  and 0.6 ns).
+  reset, scan-shift and idle-power checks.
+- Not met at the base (signoff/pending, each with its cause and the
+  attempts made): setup at slow (-0.662 ns on 15 endpoints), slew and load
+  at slow (31 and 10 pins), clock-pin slew at typical (427 ps on 15 pins),
+  and the project's clock-tree check (insertion and skew over 2.7 and
+  0.6 ns). The causes of the first three were found in this run (a shared
+  clock-gate enable net, lone free registers on the free tree); their fixes
+  belong in the clock gate and tree stages and need a full run, which has
+  not been made.
 - Revisions: function, benches and proved patches are in; their layouts
   are not (see below).
 
