@@ -471,7 +471,8 @@ scripts stay as they are.
    any extraction. On a final database the nets carry no guides, so the
    guide test finds no net over the new cells and routing does not converge
    (runs/release_revisions.rst). The stage now decides from the nets' wire
-   shapes (``wire_reopen.tcl``); it has not yet run with that change.
+   shapes (``wire_reopen.tcl``), which routed ECO 1 to 0 violations; its
+   antenna and open-net passes have not yet run to their end.
 5. ``ufa_eco1-finish`` and ``ufa_eco1-gds``: fill, netlist, abstract, SPEF
    and GDS as the base's.
 

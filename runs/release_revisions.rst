@@ -78,9 +78,24 @@ ECO stage): decide which kept nets cross new cells from their Metal1 and
 Metal2 wire shapes, not their guides, remove every wire to be routed again
 before the global route, so that those nets get guides, and take the guides
 off the kept nets after it; the marker pass of the stage does the same. It
-was run only on its own, on the base's final database with 300 packer cells
-standing in for new ones: 3,708 nets found in 7 s. The revision stage has not
-run with it.
+was first run on its own, on the base's final database with 300 packer cells
+standing in for new ones (3,708 nets found in 7 s), then in the stage
+(attempt 3).
+
+Attempt 3: kept nets over new cells decided from their wires
+--------------------------------------------------------------
+
+Scripts of commit e1b3a05 (``wire_reopen.tcl`` in the stage), eight threads.
+The stage found 4,393 nets whose Metal1 or Metal2 wires lie over the 545 new
+cells and routed them again with the changed nets (49,091 kept). Detailed
+routing went 11,401, 763, 519, 29, 2, 2, 0 violations in seven iterations,
+and the marker pass found nothing to do. The antenna passes added diodes on
+30 and then 3 nets and left 115 nets open; the open-net pass that followed
+stood at 32 violations, about four minutes an iteration, when the run was
+stopped for lack of time. So the fix works for the ECO's own routing; the
+antenna passes, which route again every net that has a guide when a diode's
+net has none, open nets as the base's open-net stage saw (104 there), and
+the stage's end is still to be seen.
 
 Not run
 -------

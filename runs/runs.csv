@@ -64,3 +64,4 @@ polish,2b6f9e4,routed ECO probe,0.100,0.00,0.100,,36,,"second round on the rerou
 eco1_probe,068976e,revision ECO probe,0.003,,0.036,,0,,"ECO 1 on a database from the base's route.odb: 537 cells created, 295 swept, 4,597 nets routed again over new cells, 0 violations before the antenna passes; stopped in the open-net pass"
 release_eco1,2b6f9e4,revision ECO,0.003,,0.036,,660,,"attempt 1 on the release base: 545 added, 4 moved; 0 nets found over new cells (no guides in a final database); 660 violations after six of 30 iterations; stopped"
 release_eco1,9c13e41,revision ECO,0.003,,0.036,,621,,"attempt 2: six iterations, then the marker pass on 621 markers: stood at 621 (516 Metal2 shorts); stopped; cause in runs/release_revisions.rst"
+release_eco1,e1b3a05,revision ECO,0.003,,0.036,,32,,"attempt 3, kept nets over new cells from their wires: 4,393 nets routed again, 0 violations in seven iterations; antenna passes left 115 nets open, open-net pass at 32 violations when stopped for time"

@@ -92,9 +92,11 @@ layout yet** (run `release_eco1`, runs/release_revisions.rst): the routed ECO
 stage of `ufa_eco1` did not converge on the release base and was stopped
 twice, at 660 and at 621 router violations. Its cause is found: the final
 database's nets carry no global-route guides, so the stage's test for kept
-wires over new cells found none. The fix (decide from the wires, and remove
-them before the global route) is written in flow/scripts/wire_reopen.tcl and
-has run only on its own, not yet in the stage.
+wires over new cells found none. With the fix (flow/scripts/wire_reopen.tcl:
+decide from the wires, and remove them before the global route) a third run
+routed the ECO to 0 violations in seven iterations, but its antenna passes
+left 115 nets open and the open-net pass was still at 32 violations when the
+run was stopped for time.
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
