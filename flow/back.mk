@@ -28,8 +28,17 @@ export ECO_HOLD_MARGIN        = 0.1
 export ECO_ROUNDS             = 1
 BACK_SETTINGS := CLOCK_GATE_SPAN CLOCK_GATE_SINKS SRAM_CLOCK_LEAD CLOCK_LATENCY_TARGET ROUTE_SETUP_MISS_LIMIT ROUTE_HOLD_MISS_LIMIT ROUTE_SETUP_MARGIN RCX_RULES
 ECO_SETTINGS := SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
+
+# POLISH SETTINGS
+# Register clock pins over this slew at slow get a buffer beside their group of sinks; typical read about 0.8 of
+# slow on the leaves that missed in run release_pass, so this leaves the 150 ps limit at typical a margin
+export POLISH_CLOCK_SLEW      = 0.15
+# Sinks within this many um of a group's first sink share its buffer; a group this near the leaf's driver keeps it
+export POLISH_CLOCK_GROUP     = 60
+POLISH_SETTINGS := POLISH_CLOCK_SLEW POLISH_CLOCK_GROUP
 BACK_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS)'
 ECO_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS)'
+POLISH_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS) $(POLISH_SETTINGS)'
 BACK_COMMON := $(TCL_COMMON) flow/scripts/parasitics.tcl
 
 PLACED_DB ?= $(FLOW_BUILD)/place.odb
@@ -37,7 +46,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle polish finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -129,11 +138,22 @@ settle: markers
 	    flow/scripts/router_markers.tcl flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl $(TCL_COMMON) \
 	  --outputs $(FLOW_BUILD)/settle.odb -- $(OPENROAD) flow/scripts/settle.tcl
 
+# POLISHED ROUTE
+# Clock-sink slew, slew, load, setup and hold that the settled route still misses, mended by edits on it and
+# routed again over the edits only
+polish: settle
+	INPUT_DB=$(FLOW_BUILD)/settle.odb STAGE_DB=$(FLOW_BUILD)/polish.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish_congestion.rpt \
+	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish_antennas.rpt \
+	  $(POLISH_STAGE) $(FLOW_BUILD)/polish.stamp --log $(FLOW_BUILD)/polish.log \
+	  --inputs $(FLOW_BUILD)/settle.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --outputs $(FLOW_BUILD)/polish.odb -- $(OPENROAD) flow/scripts/polish.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: settle
-	INPUT_DB=$(FLOW_BUILD)/settle.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: polish
+	INPUT_DB=$(FLOW_BUILD)/polish.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/settle.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/polish.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl
