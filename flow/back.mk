@@ -35,7 +35,11 @@ ECO_SETTINGS := SRAM_DELAY_CELL_NS ECO_HOLD_MARGIN ECO_ROUNDS
 export POLISH_CLOCK_SLEW      = 0.15
 # Sinks within this many um of a group's first sink share its buffer; a group this near the leaf's driver keeps it
 export POLISH_CLOCK_GROUP     = 60
-POLISH_SETTINGS := POLISH_CLOCK_SLEW POLISH_CLOCK_GROUP
+# repair_design mends nets within this many percent of their slew and load limits: placement estimates of changed
+# nets read short of their routed wires (run polish_pass: an enable net estimated under its 300 fF limit was
+# 443 fF once routed)
+export POLISH_DESIGN_MARGIN   = 20
+POLISH_SETTINGS := POLISH_CLOCK_SLEW POLISH_CLOCK_GROUP POLISH_DESIGN_MARGIN
 BACK_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS)'
 ECO_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS)'
 POLISH_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS) $(POLISH_SETTINGS)'

@@ -65,3 +65,6 @@ eco1_probe,068976e,revision ECO probe,0.003,,0.036,,0,,"ECO 1 on a database from
 release_eco1,2b6f9e4,revision ECO,0.003,,0.036,,660,,"attempt 1 on the release base: 545 added, 4 moved; 0 nets found over new cells (no guides in a final database); 660 violations after six of 30 iterations; stopped"
 release_eco1,9c13e41,revision ECO,0.003,,0.036,,621,,"attempt 2: six iterations, then the marker pass on 621 markers: stood at 621 (516 Metal2 shorts); stopped; cause in runs/release_revisions.rst"
 release_eco1,e1b3a05,revision ECO,0.003,,0.036,,32,,"attempt 3, kept nets over new cells from their wires: 4,393 nets routed again, 0 violations in seven iterations; antenna passes left 115 nets open, open-net pass at 32 violations when stopped for time"
+polish_pass,8b806af,polish (attempt 1),0.101,,0.100,,0,,"polish stage on the settle.odb of release_pass: 14 clock-sink, 27 slew/load buffers, resizer; routed to 0 violations; antenna passes clearing each diode's gcell and the eight round it routed 1505/966/1060/336/608/427 nets again and left 19/15/4/10/8 antenna nets; stopped"
+polish_pass,8b806af,polish (attempt 2),0.101,,0.100,,0,,"antenna passes clearing only the diodes' gcells: 341/79/27 nets routed again, 5/3/0 antenna nets; settled clean; 170 cells added, 14 resized"
+polish_pass,8b806af,signoff ufa (attempt 2),-1.416,-10.77,,,,,"setup -1.416 ns on 11 endpoints (repair_design had put a buf_1 on the enable net and its estimate, read back from the old extraction, missed 443 fF); 35 slew, 4 load pins; clock-pin slew at typical passes (pending row stale)"

@@ -3,11 +3,15 @@
 # - clock sinks whose slew misses: a leaf of the free tree drives lone registers up to 1,000 um apart (run
 #   release_pass: clknet_4_14__leaf_core_clk_regs, 427 ps at typical against 150). Each group of far sinks gets a
 #   buffer of its own beside it.
-# - slew and load: the resizer's repair_design first; then each pin that it leaves gets a buffer. An SRAM input
-#   takes one beside the pin (18 A_DIN pins over the macros' 0.6 ns in run release_pass); a driver over its load
-#   limit takes a strong one beside it that drives the whole net (fanout24763, a buf_1 on the shared enable of
-#   clock gate _83201_ and its six copies, 427 fF, which also costs the worst setup paths 1.98 ns).
+# - slew and load, read on the extraction: an SRAM input takes a buffer beside the pin (18 A_DIN pins over the
+#   macros' 0.6 ns in run release_pass); a driver over its load limit takes a strong one beside it that drives the
+#   whole net; where the net is a shared clock gate enable, each gate also takes a buffer beside its GATE pin
+#   (fanout24763, a buf_1 on the shared enable of clock gate _83201_ and its six copies, 427 fF, which also costs
+#   the worst setup paths 1.98 ns). Then the resizer's repair_design with a margin.
 # - setup and hold by the resizer, with the margins of the routed ECO.
+# Kept nets keep their extraction; each net that an edit changes is estimated from placement on its own (the
+# first version read the extraction back after its edits, so a changed net that kept its name was timed on its old
+# wire; it passed on that and missed by 1.4 ns at sign-off).
 # Only new and resized cells move. Nets whose pins changed or moved, and every net whose Metal1 or Metal2 wire lies
 # over a new cell, are routed again (wire_reopen.tcl); every other net keeps its wires. The database is written
 # before any extraction.
@@ -90,6 +94,17 @@ proc db_iterm {pin_name} {
     return [sta::sta_to_db_pin $pin]
 }
 
+# Nets whose pins differ from the start, or that are new, are estimated from placement; the rest keep the extraction
+proc estimate_changed_nets {} {
+    set count 0
+    dict for {name pins} [net_snapshot] {
+        if {[dict exists $::start_nets $name] && [dict get $::start_nets $name] eq $pins} continue
+        est::estimate_parasitic_net [get_nets $name]
+        incr count
+    }
+    return $count
+}
+
 # START
 estimate_parasitics -placement
 extract_in_child $::env(INPUT_DB) [file rootname $::env(STAGE_DB)].spef {slow fast}
@@ -164,14 +179,10 @@ foreach name [lsort [dict keys $leaves]] {
     }
 }
 puts "Clock sink buffers: $clock_buffers on [dict size $leaves] leaves"
-estimate_parasitics -placement
-read_spef -corner slow [file rootname $::env(STAGE_DB)]_slow.spef
-read_spef -corner fast [file rootname $::env(STAGE_DB)]_fast.spef
+puts "Nets estimated: [estimate_changed_nets]"
 report_stage clock
 
 # SLEW AND LOAD
-repair_design
-report_stage design
 # Every violator is read before any edit, and each driver is mended once however many of its loads miss
 set inputs {}
 set drivers [dict create]
@@ -197,11 +208,26 @@ foreach pin_name [lsort -unique $inputs] {
     puts "input  $pin_name: polish_input_buffer_$electrical_buffers"
     incr electrical_buffers
 }
-# A driver over its load, or a cell input on its net: a strong buffer beside the driver takes the whole net
+# A driver over its load, or a cell input on its net: a strong buffer beside the driver takes the whole net, and
+# each clock gate on it a buffer beside its GATE pin
 dict for {key reasons} $drivers {
     lassign $key inst_name pin
     set driver [[$block findInst $inst_name] findITerm $pin]
     set net [$driver getNet]
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "GATE" && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $iterm
+        }
+    }
+    if {[llength $gates] > 1} {
+        foreach gate $gates {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_pin $gate] -location [microns [pin_center $gate]] \
+                -buffer_name "polish_enable_buffer_$electrical_buffers" -net_name "polish_enable_net_$electrical_buffers"
+            puts "enable [[$gate getInst] getName]/GATE: polish_enable_buffer_$electrical_buffers"
+            incr electrical_buffers
+        }
+    }
     set cell [expr {[[[$driver getInst] getMaster] isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [microns [pin_center $driver]] \
         -buffer_name "polish_net_buffer_$electrical_buffers" -net_name "polish_net_$electrical_buffers"
@@ -209,10 +235,10 @@ dict for {key reasons} $drivers {
     incr electrical_buffers
 }
 puts "Slew and load buffers: $electrical_buffers"
-estimate_parasitics -placement
-read_spef -corner slow [file rootname $::env(STAGE_DB)]_slow.spef
-read_spef -corner fast [file rootname $::env(STAGE_DB)]_fast.spef
+puts "Nets estimated: [estimate_changed_nets]"
 report_stage electrical
+repair_design -slew_margin $::env(POLISH_DESIGN_MARGIN) -cap_margin $::env(POLISH_DESIGN_MARGIN)
+report_stage design
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
