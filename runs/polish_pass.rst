@@ -66,3 +66,44 @@ routed again 341, 79 and 27 nets and left 5, 3 and 0 nets over the limit.
 Settled with 0 antenna nets, 0 open nets and 0 router markers. In all, 170
 cells added (diodes included) and 14 resized; 4,782 nets have changed
 wiring. The stage took 60 minutes at eight threads.
+
+Sign-off of attempt 2 (``signoff run signoff/ufa.toml -j 6 --record``, 62
+minutes): 26 groups pass, routing, antenna, DRC and LVS among them, and the
+clock-pin slew at typical now passes (the ``clocks`` group failed only on
+its stale pending row). But setup was -1.416 ns on 11 endpoints and 35 slew
+and 4 load pins missed: the worst path ran through ``fanout25177``, a
+``sg13g2_buf_1`` that ``repair_design`` had put on the shared enable net
+(30 loads, 22 of them antenna diodes that the passes had added to the net,
+443 fF, 2.16 ns). Cause: after each edit the stage read the old extraction
+back over the placement estimates, so a changed net that kept its name was
+timed on its old wire; the enable net looked fine and the targeted repair
+never saw it.
+
+Attempt 3 (commit f2eea39): the violators are read on the extraction before
+the resizer runs; a driver whose net is a shared clock gate enable gets a
+``sg13g2_buf_4`` beside each gate's GATE pin as well as the strong buffer
+beside it; each net that an edit changes is estimated from placement on its
+own (``est::estimate_parasitic_net``) and the extraction is not read back;
+``repair_design`` runs after the targeted buffers with a 20% slew and load
+margin. On the estimates:
+
+=========================== ==============================================
+step                        result
+=========================== ==============================================
+start (extracted)           setup -0.662 ns, hold +0.036 / +0.008 ns,
+                            31 slew and 11 load pins
+clock sinks                 14 buffers on 5 leaves; hold at fast -0.054 ns
+targeted buffers            18 beside SRAM data inputs, 7 beside the GATE
+                            pins of ``_83201_`` and its copies, 11 beside
+                            drivers: setup -0.162 ns, 0 slew, 0 load
+repair_design, 20% margin   30 buffers in 64 nets
+repair_timing               setup +0.101 ns (5 buffers, 14 resized);
+                            49 hold buffers, hold +0.140 / +0.100 ns
+routing                     134 cells added, 19 resized, 4,876 nets over
+                            them routed again; 0 violations; antenna
+                            passes on 42, 9, 4, 2, 1 and 1 nets (575 to 12
+                            nets routed again each); settled clean in
+                            three rounds
+in all                      233 cells added (diodes included), 19 resized,
+                            5,938 nets with changed wiring; 115 minutes
+=========================== ==============================================

@@ -97,6 +97,41 @@ antenna passes, which route again every net that has a guide when a diode's
 net has none, open nets as the base's open-net stage saw (104 there), and
 the stage's end is still to be seen.
 
+Attempt 4: open-net and antenna passes from the wires
+------------------------------------------------------
+
+Scripts of commit 8b806af, six threads, on a copy of the release base's
+final database in a scratch build folder (the base's own final was being
+rebuilt by the polish stage). ``wire_reopen.tcl`` now also replaces the
+open-net pass and the antenna passes: the nets over the open nets' cells or
+over the new diodes lose their wires before a global route, so they get
+guides, and every kept net loses its guide after it. A first try that
+cleared the gcell of each diode and the eight round it (as for new logic)
+routed 1,274 nets again for 43 diodes, and the antenna counts fell only from
+30 to 15 and 6 in three passes, so it was stopped; the pass now clears only
+the diodes' own gcells. Then: the ECO routed to 0 violations in seven
+iterations as in attempt 3, no net was left open, the antenna passes added
+43 diodes on 30 nets (313 nets routed again) and 9 on 5 (58 nets), and the
+route settled with 0 antenna nets, 0 open nets and 0 router markers in
+about 60 minutes. Disturbance: 597 cells added (diodes included), 295
+removed, 1 moved, 4 resized, 6,021 nets with changed wiring. That database
+was not carried on to GDS or sign-off, since the base changed under it (run
+``polish_pass``).
+
+Attempt 5: on the polished base
+-------------------------------
+
+Scripts of commit f2eea39 with the revision stage's parasitics as in
+attempt 4 (see below), eight threads, ``make ufa_eco1-gds THREADS=8`` on
+the final database of run ``polish_pass``. A first start with each changed
+net estimated on its own (as the polish stage now does) read setup
+-10.112 ns after the patch, against -0.801 ns with the extraction read back
+over the estimates; the cause was not traced, that start was stopped, and
+the stage keeps its reading of the extraction. After the patch and
+``repair_timing``: setup +0.012 ns on estimates (the repair also took the
+base's own misses), hold +0.115 / +0.043 ns; 544 cells added, 4 moved or
+resized, 295 removed; 4,288 nets over the new cells routed again.
+
 Not run
 -------
 

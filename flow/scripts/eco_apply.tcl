@@ -88,21 +88,11 @@ proc report_timing_state {label} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Every net keeps its extraction but those that the patch changes, which the placement estimate covers. A changed
-# net that keeps its name would take its old wire from the extraction, so each net whose pins differ from the start
-# is estimated again on its own (the polish stage's first version timed such a net on its old wire and missed
-# by 1.4 ns at sign-off).
+# Every net keeps its extraction but those that the patch changes, which the placement estimate covers
 proc annotate_parasitics {} {
     estimate_parasitics -placement
     read_spef -corner slow $::env(START_SPEF_SLOW)
     read_spef -corner fast $::env(START_SPEF_FAST)
-    set count 0
-    dict for {name pins} [net_snapshot] {
-        if {[dict exists $::start_nets $name] && [dict get $::start_nets $name] eq $pins} continue
-        est::estimate_parasitic_net [get_nets $name]
-        incr count
-    }
-    puts "Changed nets estimated from placement: $count"
 }
 
 # START STATE

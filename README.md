@@ -15,8 +15,8 @@ buffer (four 2P 512x32), the retransmit store (two 1P 512x64), its descriptors
 
 ![Final layout](doc/img/ufa_final.png)
 
-The picture is the final layout of the base, run `release_pass` (commit
-2b6f9e4): frame buffer column west of centre with channels A and B, the
+The picture is the final layout of the base, run `polish_pass` (commit
+f2eea39): frame buffer column west of centre with channels A and B, the
 retransmit column east with channel C between `rt0` and `rt1`, `rtdesc`
 north, `prof` south. The bands behind the macros' backs, under placement
 blockages, hold only fill. doc/img/ufa_clock.png shows the routed clock nets
@@ -26,38 +26,37 @@ scripts/clock_picture.py.
 ## Status: release 1.0
 
 Release 1.0 is the best state after the listed misses. **No level is signed
-off.** The whole sign-off run of the base (run `release_pass`) passed 24
-groups, left slack, clocks and electrical open under their pending rows, and
-failed routing and drc only because their old pending rows no longer held
-anything (the router and the DRC decks found nothing); those rows are now
-removed, so the present list leaves `ufa` open on slack, clocks and
-electrical. What is and is not met:
+off.** The base's last sign-off run (run `polish_pass`, on the layout of
+commit f2eea39) leaves `ufa` open on setup and electrical under their
+pending rows; every other group passes or is not applicable. What is and is
+not met:
 
-- Met at the base, by the whole sign-off run of `release_pass` in both modes:
-  function (bench on RTL and both netlists, coverage, mutants, equivalence of
-  the final netlist to RTL and to synthesis), crossings, structure, hold at
-  every corner, routing, antennas, DRC, LVS, parasitics, IR drop, power,
-  grid, macros, placement, constraints; the project's TopMetal2, four-state
-  reset, scan-shift and idle-power checks.
+- Met at the base: function (bench on RTL and both netlists, coverage,
+  mutants, equivalence of the final netlist to RTL and to synthesis),
+  crossings, structure, hold at every corner, clock-pin slew and port skew
+  (clocks), routing, antennas, DRC, LVS, parasitics, IR drop, power, grid,
+  macros, placement, constraints; the project's TopMetal2, four-state reset
+  and scan-shift checks.
 - Not met at the base (signoff/pending, each with its cause and the
-  attempts made): setup at slow (-0.662 ns on 15 endpoints), slew and load
-  at slow (31 and 10 pins), clock-pin slew at typical (427 ps on 15 pins),
-  and the project's clock-tree check (insertion and skew over 2.7 and
-  0.6 ns). The causes of the first three were found in this run (a shared
-  clock-gate enable net, lone free registers on the free tree); their fixes
-  belong in the clock gate and tree stages and need a full run, which has
-  not been made.
-- Revisions: function, benches and proved patches are in; their layouts
-  are not (see below).
+  attempts made): setup at slow (-0.624 ns on 13 endpoints), slew and load
+  at slow (1 and 6 pins), and the project's clock-tree check (insertion and
+  skew 3.173 / 0.958 ns against 2.7 / 0.6 ns).
+- Revisions: function, benches and proved patches are in; the routed ECO
+  of `ufa_eco1` now converges (0 router violations, 0 antenna and 0 open
+  nets on the release base), its run on the present base and everything
+  after it are listed below.
 
 RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
 1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
 
 ### Targets of the base `ufa`
 
-Figures are from run `release_pass` (runs/release_pass.rst): the flow at
-commit 2b6f9e4 from an empty build folder, `signoff run signoff/ufa.toml -j 6
---record` on its final layout (runs/signoff.csv), and the project's checks.
+Figures are from run `polish_pass` (runs/polish_pass.rst): the layout of
+run `release_pass` (the flow at commit 2b6f9e4 from an empty build folder)
+mended by the polish stage of commit f2eea39, `signoff run signoff/ufa.toml
+-j 6 --record` on its final layout (runs/signoff.csv), and the project's
+checks on the same layout. A figure marked `release_pass` was not measured
+again on the polished layout.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -68,16 +67,16 @@ commit 2b6f9e4 from an empty build folder, `signoff run signoff/ufa.toml -j 6
 | mutants caught, all / control | bars of the limits | 30 of 30 / 18 of 20 (two argued in doc/design_review.rst) | mutants |
 | final netlist against RTL and synthesis | proved | pass | rtl, equiv |
 | crossings, structure | listed schemes | pass | crossings, structure |
-| no control output unknown after reset | 0 cycles | 0 (bad case fails) | `make xcheck` |
+| no control output unknown after reset | 0 cycles | 0 (bad case fails; on RTL, `release_pass`) | `make xcheck` |
 | cells (estimate about 31,000; locked ceiling 62,000) | 62,000 | 49,213 synthesized | size |
-| setup slack, slow, both modes | 0 ns | **-0.662 ns**, 15 of 15,327 endpoints | slack |
+| setup slack, slow, both modes | 0 ns | **-0.624 ns**, 13 of 15,327 endpoints | slack |
 | hold slack, every corner, both modes | 0 ns | met | slack |
-| slew / load, slow | Liberty and SDC | **31 / 10 pins over** | electrical |
-| clock-pin slew, typical | 150 ps | **427 ps on 15 pins** | clocks |
-| clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.252 / 0.996 ns** (earliest `rtdesc` A_CLK 2.255 ns, latest `retransmit.ack_pipe.candidate_index[2]` 3.252 ns) | scripts/clock_tree_check.tcl |
+| slew / load, slow | Liberty and SDC | **1 / 6 pins over** (31 / 10 in `release_pass`) | electrical |
+| clock-pin slew, typical | 150 ps | met on 7,240 pins (427 ps on 15 in `release_pass`) | clocks |
+| clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.173 / 0.958 ns** (earliest `rtdesc` A_CLK 2.215 ns, latest `retransmit.ack_pipe.candidate_index[2]` 3.173 ns) | scripts/clock_tree_check.tcl |
 | routing, antennas, DRC, LVS | clean, no waiver | clean: 0 router markers, 0 antenna nets, DRC and LVS pass | routing, antenna, drc, lvs |
 | static IR drop per rail | 3% | pass | ir |
-| no shape on TopMetal2 | 0 | 0 of 521,448 shapes (a strap case fails) | scripts/check_topmetal2.py |
+| no shape on TopMetal2 | 0 | 0 of 526,590 shapes (a strap case fails) | scripts/check_topmetal2.py |
 | scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,010 shifts (swapped chain file fails) | scripts/scan_shift_sim.py |
 | idle power over full load | at most 15% | 7.3% (idle 4.019 mW, load 55.300 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
 
@@ -121,26 +120,30 @@ Closed:
 - RTL of every unit and the testbench, on the base and on both revisions;
 - constraints for `func` and `shift`, synthesis, floorplan, scan, grid,
   placement, scan stitching, clock gate copies, clock tree with the SRAM
-  branch, routing, the incremental routed ECO, the open-net, router-marker
-  and settle stages, fill, GDS and the hand-off views by make;
+  branch, routing, the incremental routed ECO, the open-net, router-marker,
+  settle and polish stages, fill, GDS and the hand-off views by make;
 - the patched sources, synthesis and proved functional patches of both
   revisions;
-- routing, DRC and LVS of the base clean with no waiver (run
-  `release_pass`).
+- routing, DRC and LVS of the base clean with no waiver (runs
+  `release_pass` and `polish_pass`);
+- clock-pin slew at typical (run `polish_pass`: a buffer beside each group
+  of far sinks of the free tree's leaves).
 
 Open (each in signoff/pending with its figure, cause and attempts):
 
-- setup -0.662 ns on 15 endpoints at slow: clock gate `_83201_` and its six
-  copies share one enable net across the frame-buffer column, driven by a
-  `sg13g2_buf_1` (0.425 pF); the next full run should buffer each copy's
-  enable in the clock gate stage;
-- slew (31 pins) and load (10 pins) at slow: the same net, SRAM data inputs
-  fed by write-data registers that drive two macros, four placement buffers
-  on long nets;
-- clock-pin slew at typical, 427 ps on 15 pins: lone free registers hang on
-  a level-4 buffer of the free tree that drives sinks 1,000 um apart;
-- clock insertion and skew over 2.7 and 0.6 ns: the tree below the
-  retransmit unit's gate is eight buffer levels deep;
+- setup -0.624 ns on 13 endpoints at slow (run `polish_pass`): the polish
+  stage buffered the shared enable of clock gate `_83201_` at each gate and
+  gave it a strong driver, but `repair_design` then split that driver's
+  net with a `sg13g2_buf_2` that routed to 522 fF; a second polish round
+  on the stage's own extraction is the next step, not run;
+- slew (1 pin) and load (6 pins) at slow: nets that the polish stage's own
+  changes lengthened (an SRAM data input, a write-data register, five SRAM
+  data outputs against the macros' 64 fF);
+- clock insertion and skew 3.173 / 0.958 ns over 2.7 and 0.6 ns: a third of
+  the register sinks arrive after 2.7 ns, so the tree as built is late as a
+  whole (14 delay buffers on the free branch to meet the gated ones), and
+  the retransmit gate's subtree runs 400 um north and back; a rebuilt tree
+  needs a full run;
 - the revisions' layouts: the routed ECO stage does not converge on a final
   database (runs/release_revisions.rst), so neither revision is routed,
   signed off or given its views; `make handoff` and `make signoff` run that
@@ -188,8 +191,8 @@ folder.
 
 Other targets: `make vectors` (regenerates tests/cases/*.vec), `make model`,
 `make mutants`, `make groute` (congestion probe), `make xcheck`, the back-end
-stages `make stitch gates cts route eco reroute markers settle finish gds
-views`, the checks `make back-checks`, each revision's `make ufa_eco1-gds`,
+stages `make stitch gates cts route eco reroute markers settle polish finish
+gds views`, the checks `make back-checks`, each revision's `make ufa_eco1-gds`,
 `ufa_eco1-views` and `ufa_eco1-checks` (and the same for `ufa_eco2`),
 `make short-frames` (a listed failing case), `make handoff` and
 `make signoff` (a clean rebuild to GDS, the whole sign-off run and the
