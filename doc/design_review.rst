@@ -367,9 +367,10 @@ tests are in ``tests/test_model.py``, and their bench cases are the runs
      - ``[frozen]`` clock tree of ``signoff/ufa_eco1.toml`` with the seven
        flops excepted, and the scan shift simulation through every chain on
        the ECO layout
-     - open: the ``ufa_eco1`` layout was not completed (run
-       ``release_eco1``, runs/release_revisions.rst), so neither test has
-       run
+     - open: the ``ufa_eco1`` layout routed clean on a copy of the release
+       base (attempt 4) but was not carried to sign-off, and its run on the
+       present base had not ended (attempt 5, runs/release_revisions.rst),
+       so neither test has run
 
 Surviving mutants
 =================

@@ -471,8 +471,12 @@ scripts stay as they are.
    any extraction. On a final database the nets carry no guides, so the
    guide test finds no net over the new cells and routing does not converge
    (runs/release_revisions.rst). The stage now decides from the nets' wire
-   shapes (``wire_reopen.tcl``), which routed ECO 1 to 0 violations; its
-   antenna and open-net passes have not yet run to their end.
+   shapes (``wire_reopen.tcl``): the nets whose Metal1 or Metal2 wires lie
+   over new cells, over the cells of open nets or in the gcell of a new
+   antenna diode lose their wires before a global route, so that they get
+   guides, and every kept net loses its guide after it. On the release base
+   that routed ECO 1 to 0 router violations, 0 antenna nets and 0 open nets
+   (attempt 4).
 5. ``ufa_eco1-finish`` and ``ufa_eco1-gds``: fill, netlist, abstract, SPEF
    and GDS as the base's.
 

@@ -121,8 +121,8 @@ was not carried on to GDS or sign-off, since the base changed under it (run
 Attempt 5: on the polished base
 -------------------------------
 
-Scripts of commit f2eea39 with the revision stage's parasitics as in
-attempt 4 (see below), eight threads, ``make ufa_eco1-gds THREADS=8`` on
+Scripts of commit b93dacd (the revision stage's parasitics as in attempt
+4, see below), eight threads, ``make ufa_eco1-gds THREADS=8`` on
 the final database of run ``polish_pass``. A first start with each changed
 net estimated on its own (as the polish stage now does) read setup
 -10.112 ns after the patch, against -0.801 ns with the extraction read back

@@ -87,22 +87,22 @@ Each revision is an ECO on the final database of its start (`ufa` for
 changed logic is found by comparing the two netlists and proved, and it is
 mapped into the routed database, placed beside its logic and routed
 incrementally (doc/eco.rst, Implementation). **Neither revision has a
-layout yet** (run `release_eco1`, runs/release_revisions.rst): the routed ECO
-stage of `ufa_eco1` did not converge on the release base and was stopped
-twice, at 660 and at 621 router violations. Its cause is found: the final
-database's nets carry no global-route guides, so the stage's test for kept
-wires over new cells found none. With the fix (flow/scripts/wire_reopen.tcl:
-decide from the wires, and remove them before the global route) a third run
-routed the ECO to 0 violations in seven iterations, but its antenna passes
-left 115 nets open and the open-net pass was still at 32 violations when the
-run was stopped for time.
+finished layout yet** (runs/release_revisions.rst). The routed ECO stage
+did not converge on a final database in attempts 1 to 3: a final
+database's nets carry no global-route guides, so the stage's guide tests
+found no kept wire over new cells, and its antenna passes then left nets
+open. With every such test decided from the wires (flow/scripts/
+wire_reopen.tcl), attempt 4 routed ECO 1 on a copy of the release base to
+0 router violations, 0 antenna nets and 0 open nets. Attempt 5, the same
+stage on the polished base (run `polish_pass`), routed to 0 violations and
+was in its antenna passes when this commit was made.
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
 | bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | CI, `make revision-bench` |
 | patch proved equal to the patched RTL's synthesis | proved | 530 gates and 7 flops, proved | 171 gates, proved | `ufa_eco1-patch`, `ufa_eco2-patch` |
-| cells added plus moved | at most 300 | **549 before routing** (545 added, 4 moved) | not built | `release_eco1` log |
-| setup / hold, estimate after the patch's repairs | 0 ns | +0.003 / +0.008 ns | not built | `release_eco1` log |
+| cells added plus moved | at most 300 | **548 before routing** (544 added, 4 moved; attempt 4 on the release base: 597 added with diodes, 1 moved) | not built | `release_eco1` log |
+| setup / hold, estimate after the patch's repairs | 0 ns | +0.012 / +0.043 ns (attempt 5) | not built | `release_eco1` log |
 | layout, sign-off run, project checks, views | as the base | **not built** | **not built** | |
 
 The sign-off command has not been run on any level from a clean checkout
@@ -144,12 +144,10 @@ Open (each in signoff/pending with its figure, cause and attempts):
   whole (14 delay buffers on the free branch to meet the gated ones), and
   the retransmit gate's subtree runs 400 um north and back; a rebuilt tree
   needs a full run;
-- the revisions' layouts: the routed ECO stage does not converge on a final
-  database (runs/release_revisions.rst), so neither revision is routed,
-  signed off or given its views; `make handoff` and `make signoff` run that
-  stage as it is and would spend hours in it for a layout with router
-  violations;
-- ECO disturbance: ECO 1 adds 545 cells against the limit of 300, after
+- the revisions' layouts: the routed ECO stage now converges (attempt 4),
+  but neither revision has been carried to GDS, signed off or given its
+  views on the present base; `ufa_eco2` has not been routed at all;
+- ECO disturbance: ECO 1 adds 544 cells before routing against the limit of 300, after
   three patch methods (cone copy 761, cut points 681, resynthesis 530 gates
   and 7 flops);
 - a run of frames of 1 to 7 bytes back to back stalls the egress (`make
