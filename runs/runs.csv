@@ -72,3 +72,5 @@ polish_pass,f2eea39,polish (attempt 3),0.101,,0.100,,0,,"violators read on the e
 polish_pass,f2eea39,signoff ufa,-0.624,-3.217,,,0,,"every group but drc (still running at this row) passes or is open: routing, antenna, lvs, ir, gatesim, power, mutants pass; setup -0.624 ns on 13 endpoints (fanout25213, a buf_2 from repair_design on the enable net, 522 fF); 1 slew and 6 load pins; clock-pin slew met (clocks failed only on its stale pending row)"
 polish_pass,f2eea39,clock-tree-final,,,,,,,"insertion 3.173 ns, skew 0.958 ns (earliest rtdesc A_CLK 2.215, latest retransmit.ack_pipe.candidate_index[2] 3.173); FAIL against 2.7/0.6"
 release_eco1,8b806af,revision ECO (attempt 4),0.003,,0.036,,0,,"on a copy of the release base: wire-based open-net and antenna passes; 0 violations, 0 antenna nets (30, 5, 0), 0 open nets; 597 added, 1 moved, 4 resized, 295 removed"
+polish_pass,f2eea39,back checks,,,,,,,"scan shift on the final netlist PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 526,590 shapes; strap case fails); idle power PASS 7.5% (idle 4.119, load 55.200 mW; swapped windows fail)"
+release_eco1,b93dacd,revision ECO (attempt 5),0.012,,0.043,,0,,"on the polished base: 0 violations, antenna nets 21/4/0, 0 open; 582 added (diodes included), 295 removed, 1 moved, 4 resized; 5,797 nets rewired; over the 300 limit"

@@ -78,7 +78,7 @@ again on the polished layout.
 | static IR drop per rail | 3% | pass | ir |
 | no shape on TopMetal2 | 0 | 0 of 526,590 shapes (a strap case fails) | scripts/check_topmetal2.py |
 | scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,010 shifts (swapped chain file fails) | scripts/scan_shift_sim.py |
-| idle power over full load | at most 15% | 7.3% (idle 4.019 mW, load 55.300 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
+| idle power over full load | at most 15% | 7.5% (idle 4.119 mW, load 55.200 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
 
 ### Revisions `ufa_eco1` and `ufa_eco2`
 
@@ -94,14 +94,15 @@ found no kept wire over new cells, and its antenna passes then left nets
 open. With every such test decided from the wires (flow/scripts/
 wire_reopen.tcl), attempt 4 routed ECO 1 on a copy of the release base to
 0 router violations, 0 antenna nets and 0 open nets. Attempt 5, the same
-stage on the polished base (run `polish_pass`), routed to 0 violations and
-was in its antenna passes when this commit was made.
+stage on the polished base (run `polish_pass`), settled with 0 router
+violations, 0 antenna nets and 0 open nets (5,797 nets with changed
+wiring); its fill, GDS and sign-off run follow.
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
 | bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | CI, `make revision-bench` |
 | patch proved equal to the patched RTL's synthesis | proved | 530 gates and 7 flops, proved | 171 gates, proved | `ufa_eco1-patch`, `ufa_eco2-patch` |
-| cells added plus moved | at most 300 | **548 before routing** (544 added, 4 moved; attempt 4 on the release base: 597 added with diodes, 1 moved) | not built | `release_eco1` log |
+| cells added plus moved | at most 300 | **583** (582 added with the antenna diodes, 1 moved, 4 resized; 295 removed) | not built | `release_eco1` attempt 5 log |
 | setup / hold, estimate after the patch's repairs | 0 ns | +0.012 / +0.043 ns (attempt 5) | not built | `release_eco1` log |
 | layout, sign-off run, project checks, views | as the base | **not built** | **not built** | |
 
