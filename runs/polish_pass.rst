@@ -107,3 +107,56 @@ routing                     134 cells added, 19 resized, 4,876 nets over
 in all                      233 cells added (diodes included), 19 resized,
                             5,938 nets with changed wiring; 115 minutes
 =========================== ==============================================
+
+Sign-off and project checks of attempt 3
+----------------------------------------
+
+``signoff run signoff/ufa.toml -j 6 --record`` on the final layout (65
+minutes): SIGNOFF FAIL, 26 groups pass (lock, design, size, structure,
+placement, antenna, crossings, grid, equiv, bench 15/15, parasitics,
+corners, constrained, exceptions, sdc, coverage, routing, power 19.27 mW,
+lvs, macros, ir, gatesim 22/22, rtl, mutants, drc, goals). ``clocks``
+failed only because its pending row no longer held anything (clock-pin slew
+at typical and port skew pass on every pin); the row is removed. Open:
+
+- ``slack``: setup -0.624 ns at slow on 13 endpoints, worst
+  ``queue_writer.beat_user[1]_reg`` to ``fb2.a_enable_reg``. Of it, 1.24 ns
+  is ``fanout25213``, a ``sg13g2_buf_2`` that ``repair_design`` put behind
+  the stage's new ``sg13g2_buf_8`` on the shared enable net (9 loads with
+  the diode, over the fanout limit of 8 as the resizer counts), which routed
+  to 522 fF; on the placement estimate it read under its limit. The launch
+  also starts 0.36 ns later through the new clock buffer of
+  ``beat_user[1]``. Hold passes at every corner.
+- ``electrical``: 1 slew pin (``fb3.macro/A_DIN[20]``, 0.641 ns against
+  0.595) and 6 load pins (``fb0.a_write_data[16]_reg/Q`` 363 fF; five SRAM
+  data outputs 66 to 81 fF against 64 fF), none of them missing before the
+  stage routed its own changes.
+
+The lesson for the next round: the stage's changed nets are judged on
+placement estimates, which read long nets around the macros short of their
+routes, so a second polish round on the stage's own extraction (the
+targeted buffers find these pins directly) is the next step; it was not
+run.
+
+Project checks on the same layout: ``make clock-tree-final``: insertion
+3.173 ns, skew 0.958 ns (FAIL against 2.7 / 0.6; earliest ``rtdesc``
+A_CLK 2.215 ns, latest ``retransmit.ack_pipe.candidate_index[2]``
+3.173 ns); ``make check-topmetal2``: PASS, 0 of 526,590 shapes (the strap
+case fails); ``make scan-shift-final``: PASS, 8 chains, 4 loads of 1,010
+shifts, 0 errors; ``make idle-power``: PASS, 7.5% (idle 4.119 mW, load
+55.200 mW; swapped windows fail).
+
+Clock tree
+----------
+
+A histogram of the register sinks' arrival at slow on the release layout
+(own probe on its extraction): 17 sinks below 2.5 ns, 4,668 from 2.5 to
+2.7 ns, 2,386 after 2.7 ns (up to 3.25). The tree as built is late as a
+whole, not in one branch: the free branch carries 14 delay buffers
+(``delaybuf_183`` to ``196``, 1.4 ns) to meet the gated branches, three
+more stand ahead of the retransmit unit's gate, and below it the
+``ack_pipe`` subtree runs from the gate (855, 850 um) north to its level-1
+buffer at (469, 1,096 um) and back south to sinks at y = 325 to 700 um.
+Meeting 2.7 ns needs the tree built again with less padding and that
+subtree's first levels placed among its sinks: a change to the tree stage
+and a full run, not an edit on the routed layout.

@@ -69,7 +69,7 @@ polish_pass,8b806af,polish (attempt 1),0.101,,0.100,,0,,"polish stage on the set
 polish_pass,8b806af,polish (attempt 2),0.101,,0.100,,0,,"antenna passes clearing only the diodes' gcells: 341/79/27 nets routed again, 5/3/0 antenna nets; settled clean; 170 cells added, 14 resized"
 polish_pass,8b806af,signoff ufa (attempt 2),-1.416,-10.77,,,,,"setup -1.416 ns on 11 endpoints (repair_design had put a buf_1 on the enable net and its estimate, read back from the old extraction, missed 443 fF); 35 slew, 4 load pins; clock-pin slew at typical passes (pending row stale)"
 polish_pass,f2eea39,polish (attempt 3),0.101,,0.100,,0,,"violators read on the extraction, enable buffered at each gate, changed nets estimated alone, repair_design 20% margin: 233 cells added, 19 resized, 5,938 nets rewired; antenna nets 42/9/4/2/1/1/0; settled clean"
-polish_pass,f2eea39,signoff ufa,-0.624,-3.217,,,0,,"every group but drc (still running at this row) passes or is open: routing, antenna, lvs, ir, gatesim, power, mutants pass; setup -0.624 ns on 13 endpoints (fanout25213, a buf_2 from repair_design on the enable net, 522 fF); 1 slew and 6 load pins; clock-pin slew met (clocks failed only on its stale pending row)"
+polish_pass,f2eea39,signoff ufa,-0.624,-3.217,,,0,,"26 groups pass incl. routing, antenna, drc, lvs, ir, gatesim, power, mutants; setup -0.624 ns on 13 endpoints (fanout25213, a buf_2 from repair_design on the enable net, 522 fF); 1 slew and 6 load pins; clock-pin slew met (clocks failed only on its stale pending row)"
 polish_pass,f2eea39,clock-tree-final,,,,,,,"insertion 3.173 ns, skew 0.958 ns (earliest rtdesc A_CLK 2.215, latest retransmit.ack_pipe.candidate_index[2] 3.173); FAIL against 2.7/0.6"
 release_eco1,8b806af,revision ECO (attempt 4),0.003,,0.036,,0,,"on a copy of the release base: wire-based open-net and antenna passes; 0 violations, 0 antenna nets (30, 5, 0), 0 open nets; 597 added, 1 moved, 4 resized, 295 removed"
 polish_pass,f2eea39,back checks,,,,,,,"scan shift on the final netlist PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 526,590 shapes; strap case fails); idle power PASS 7.5% (idle 4.119, load 55.200 mW; swapped windows fail)"
