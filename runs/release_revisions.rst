@@ -131,6 +131,32 @@ the stage keeps its reading of the extraction. After the patch and
 ``repair_timing``: setup +0.012 ns on estimates (the repair also took the
 base's own misses), hold +0.115 / +0.043 ns; 544 cells added, 4 moved or
 resized, 295 removed; 4,288 nets over the new cells routed again.
+Routing went to 0 violations, the antenna passes left 21, 4 and then 0
+nets, no net was open, and the route settled clean: 582 cells added
+(diodes included), 1 moved, 4 resized, 295 removed, 5,797 nets with changed
+wiring (over the 300 limit). Fill, netlist, SPEF and GDS followed
+(``ufa_eco1-gds``).
+
+Timing of attempt 5 on its extraction (own report, slow corner): setup
+-13.708 ns, on a path of 17 new gates from
+``queue_writer.stored_count[17]_reg`` to
+``packer.u_select.eval_length[4]_reg``, with weak new gates on long nets
+(``ufa_eco1_logic_40``, a ``nor4_1`` at 2.36 ns slew; ``ufa_eco1_logic_86``,
+an ``inv_1`` with 31 loads). The stage had read +0.012 ns: the changed nets
+that keep their names (the cut points, whose new driver takes the old
+driver's place) were timed on their old extraction, which the stage reads
+back over the placement estimates. The start that estimated each changed
+net on its own read -10.112 ns after the patch, which was the true picture,
+and was stopped as a fault. Fix for the next run: estimate every changed net
+on its own (as the polish stage does), let ``repair_timing`` work on that,
+and read the legalised cells' displacement before routing.
+
+``ufa_eco2``: its routed ECO stopped at once (``_43786_ is not in the
+database``): the patch of ``ufa_eco2`` is taken against the netlist that
+synthesis made from ECO 1's RTL, whose cell names are not those of
+``ufa_eco1``'s database (the base's cells with ECO 1's patch). A revision
+that starts from another revision needs its patch taken against its start's
+own final netlist. Not fixed.
 
 Not run
 -------

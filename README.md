@@ -96,14 +96,20 @@ wire_reopen.tcl), attempt 4 routed ECO 1 on a copy of the release base to
 0 router violations, 0 antenna nets and 0 open nets. Attempt 5, the same
 stage on the polished base (run `polish_pass`), settled with 0 router
 violations, 0 antenna nets and 0 open nets (5,797 nets with changed
-wiring); its fill, GDS and sign-off run follow.
+wiring) and was carried to GDS, but its timing is far off: setup
+-13.708 ns at slow on extraction, on a chain of 17 new gates, where the
+stage had read +0.012 ns. The stage timed the changed nets that keep their
+names on their old extraction; the fix (estimate each changed net on its
+own, then repair) is known and not yet run. `ufa_eco2` stopped at its
+start: its patch names cells of ECO 1's synthesized netlist, not of
+`ufa_eco1`'s database.
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
 | bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | CI, `make revision-bench` |
 | patch proved equal to the patched RTL's synthesis | proved | 530 gates and 7 flops, proved | 171 gates, proved | `ufa_eco1-patch`, `ufa_eco2-patch` |
 | cells added plus moved | at most 300 | **583** (582 added with the antenna diodes, 1 moved, 4 resized; 295 removed) | not built | `release_eco1` attempt 5 log |
-| setup / hold, estimate after the patch's repairs | 0 ns | +0.012 / +0.043 ns (attempt 5) | not built | `release_eco1` log |
+| setup, slow, extracted (stage's estimate) | 0 ns | **-13.708 ns** (+0.012 ns) | not built | own report, `release_eco1` attempt 5 |
 | layout, sign-off run, project checks, views | as the base | **not built** | **not built** | |
 
 The sign-off command has not been run on any level from a clean checkout
@@ -145,9 +151,11 @@ Open (each in signoff/pending with its figure, cause and attempts):
   whole (14 delay buffers on the free branch to meet the gated ones), and
   the retransmit gate's subtree runs 400 um north and back; a rebuilt tree
   needs a full run;
-- the revisions' layouts: the routed ECO stage now converges (attempt 4),
-  but neither revision has been carried to GDS, signed off or given its
-  views on the present base; `ufa_eco2` has not been routed at all;
+- the revisions' layouts: the routed ECO stage now converges, but the
+  `ufa_eco1` layout misses setup by 13.7 ns (its changed nets were timed on
+  their old extraction); `ufa_eco2`'s patch names cells that `ufa_eco1`'s
+  database does not hold, so it has no layout; neither revision is signed
+  off or given its views;
 - ECO disturbance: ECO 1 adds 544 cells before routing against the limit of 300, after
   three patch methods (cone copy 761, cut points 681, resynthesis 530 gates
   and 7 flops);
