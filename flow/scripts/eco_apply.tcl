@@ -88,11 +88,21 @@ proc report_timing_state {label} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Every net keeps its extraction but those that the patch changes, which the placement estimate covers
+# Every net keeps its extraction but those that the patch changes, which the placement estimate covers. A changed
+# net that keeps its name (a cut point, whose new driver takes the old one's place) would take its old wire from the
+# extraction, so each net whose pins differ from the start is estimated again on its own: with the extraction read
+# back over it, run release_eco1 (attempt 5) read +0.012 ns before routing and -13.708 ns once extracted.
 proc annotate_parasitics {} {
     estimate_parasitics -placement
     read_spef -corner slow $::env(START_SPEF_SLOW)
     read_spef -corner fast $::env(START_SPEF_FAST)
+    set count 0
+    dict for {name pins} [net_snapshot] {
+        if {[dict exists $::start_nets $name] && [dict get $::start_nets $name] eq $pins} continue
+        est::estimate_parasitic_net [get_nets $name]
+        incr count
+    }
+    puts "Changed nets estimated from placement: $count"
 }
 
 # START STATE
@@ -694,10 +704,10 @@ puts "Cells swept: $removed"
 annotate_parasitics
 lassign $start_timing start_setup start_hold start_slew start_capacitance
 lassign [report_timing_state patched] setup hold slew capacitance
-if {$slew > $start_slew || $capacitance > $start_capacitance} {
-    repair_design
-    report_timing_state design
-}
+# repair_design runs whatever the counts: the patch's gates come from synthesis unbuffered (attempt 5 left 28 pins
+# over the fanout limit, up to 46 loads), and it touches only nets that miss
+repair_design
+report_timing_state design
 if {[slack_ns slow max] < min(0.0, $start_setup)} {
     repair_timing -setup -repair_tns 100
     report_timing_state setup
