@@ -502,7 +502,8 @@ ECO 1 does not meet it. The patch methods tried, each on the same netlists:
      - cones reach back to registers
    * - Cones cut at nets equal to start nets
      - 681
-     - 570 start nets reused by structure, 143 by simulation and proof
+     - 570 start nets reused by structure, 143 by simulation only (not
+       proved)
    * - Cut cones synthesized again alone (``area_rewrite``), proved equal
      - 530
      - and 7 flops; the stage in make
@@ -512,4 +513,14 @@ its repairs, 545 cells are added and 4 moved before routing. The
 rule itself is a small counter and a compare, but synthesis spread the new
 queue choice through the selector's length, offset and frame-ID logic, and
 every gate on a changed cone is new. ECO 2 creates 171 gates and no flop.
-Neither revision has a layout yet (README, runs/release_revisions.rst).
+
+What the proofs cover: each cut cone synthesized again is proved equal to
+the cone it replaces, with the cut points as its inputs. The matches that
+pick the start nets it reads are not all proved: in ECO 1, 143 reused start
+nets and 1 cut point rest on random simulation of both netlists alone. The
+ECO 1 layout (runs/release_revisions.rst, attempt 5) fails sign-off's
+equivalence on 7 registers (five of the new flops, ``eval_close_new`` and
+``cdc_read_data[0]``) and its gate-level bench on 6 of 22 runs, so the
+patch as mapped is wrong; whether an unproved match or the mapping into the
+database is at fault was not traced. Each simulation-only match needs a SAT
+proof, or the new netlist's own logic in its place.

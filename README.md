@@ -41,7 +41,9 @@ not met:
   attempts made): setup at slow (-0.624 ns on 13 endpoints), slew and load
   at slow (1 and 6 pins), and the project's clock-tree check (insertion and
   skew 3.173 / 0.958 ns against 2.7 / 0.6 ns).
-- Revisions: function, benches and proved patches are in; the routed ECO
+- Revisions: function and benches are in; the patches are only partly
+  proved (143 start-net matches of ECO 1 rest on simulation) and the ECO 1
+  layout fails equivalence on 7 registers; the routed ECO
   of `ufa_eco1` now converges (0 router violations, 0 antenna and 0 open
   nets on the release base), its run on the present base and everything
   after it are listed below.
@@ -84,7 +86,8 @@ again on the polished layout.
 
 Each revision is an ECO on the final database of its start (`ufa` for
 `ufa_eco1`, `ufa_eco1` for `ufa_eco2`): the patched RTL is synthesized, the
-changed logic is found by comparing the two netlists and proved, and it is
+changed logic is found by comparing the two netlists (doc/eco.rst says
+which parts are proved), and it is
 mapped into the routed database, placed beside its logic and routed
 incrementally (doc/eco.rst, Implementation). **Neither revision has a
 finished layout yet** (runs/release_revisions.rst). The routed ECO stage
@@ -107,7 +110,7 @@ start: its patch names cells of ECO 1's synthesized netlist, not of
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
 | bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | CI, `make revision-bench` |
-| patch proved equal to the patched RTL's synthesis | proved | 530 gates and 7 flops, proved | 171 gates, proved | `ufa_eco1-patch`, `ufa_eco2-patch` |
+| patch equal to the patched RTL's synthesis | proved | **partly**: 530 gates and 7 flops, each resynthesized cone proved against the cone it replaces; 143 reused start nets and 1 cut point rest on simulation only; the layout's netlist fails sign-off equivalence on 7 registers and gate-level bench on 6 of 22 runs | 171 gates, same method, not run through sign-off | `ufa_eco1-patch`, sign-off `equiv` and `gatesim` of attempt 5 |
 | cells added plus moved | at most 300 | **583** (582 added with the antenna diodes, 1 moved, 4 resized; 295 removed) | not built | `release_eco1` attempt 5 log |
 | setup, slow, extracted (stage's estimate) | 0 ns | **-13.708 ns** (+0.012 ns) | not built | own report, `release_eco1` attempt 5 |
 | layout, sign-off run, project checks, views | as the base | **not built** | **not built** | |
@@ -129,8 +132,7 @@ Closed:
   placement, scan stitching, clock gate copies, clock tree with the SRAM
   branch, routing, the incremental routed ECO, the open-net, router-marker,
   settle and polish stages, fill, GDS and the hand-off views by make;
-- the patched sources, synthesis and proved functional patches of both
-  revisions;
+- the patched sources and synthesis of both revisions;
 - routing, DRC and LVS of the base clean with no waiver (runs
   `release_pass` and `polish_pass`);
 - clock-pin slew at typical (run `polish_pass`: a buffer beside each group
@@ -156,6 +158,10 @@ Open (each in signoff/pending with its figure, cause and attempts):
   their old extraction); `ufa_eco2`'s patch names cells that `ufa_eco1`'s
   database does not hold, so it has no layout; neither revision is signed
   off or given its views;
+- the ECO patches are not fully proved: 143 of ECO 1's start-net matches
+  rest on simulation only, and the ECO 1 layout's netlist differs from its
+  RTL on 7 registers (sign-off equiv) and fails 6 of 22 gate-level bench
+  runs; not traced;
 - ECO disturbance: ECO 1 adds 544 cells before routing against the limit of 300, after
   three patch methods (cone copy 761, cut points 681, resynthesis 530 gates
   and 7 flops);
