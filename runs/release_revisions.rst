@@ -164,3 +164,43 @@ Not run
 ``ufa_eco1`` and ``ufa_eco2`` layouts, their sign-off runs, their project
 checks (scan shift on the ECO netlist, clock tree, TopMetal2, four-state
 reset, idle power) and their hand-off views.
+
+Sign-off of attempt 5
+---------------------
+
+``signoff run signoff/ufa_eco1.toml -j 8 --record`` on the attempt-5 layout
+(68 minutes): SIGNOFF FAIL. 22 groups pass: lock, design, size, structure,
+placement, antenna, bench (15 of 15 on the patched RTL), crossings, grid,
+parasitics, corners, constrained, clocks, exceptions, sdc, ``frozen`` (6 of
+6: ports, pins, pin order, outline and clock tree against the polished
+base, with the seven new flops excepted), coverage, macros, routing,
+mutants, lvs, drc. Failed:
+
+- ``equiv`` and ``rtl``: 7 registers' next states differ from the
+  resynthesized netlist and from the patched RTL: ``cdc_read_data[0]``,
+  ``packer.u_select.eval_close_new``, ``run_count[1]`` to ``[3]``,
+  ``run_queue[0]`` and ``[1]``.
+- ``gatesim``: 16 of 22; the final netlist fails the workload, retransmit,
+  backpressure and malformed runs with "sequence ... from queue ..., which
+  no count and waiting set gives" (the lower-queue turn misbehaves);
+  ``power`` and ``ir`` could not run, since the workload fails on the final
+  netlist.
+- ``slack``: setup -13.708 ns at slow (92 endpoints) and -4.299 ns at
+  typical; ``electrical``: 24 slew, 4 load and 28 fanout pins (new gates up
+  to 46 loads).
+- ``goals``: ``cells_disturbed`` 545 against 300.
+
+Attempt 6: changed nets estimated alone
+---------------------------------------
+
+Scripts of commit 3afcb71, eight threads, in a scratch build folder (so
+that the sign-off run above kept its layout). Each changed net is
+estimated from placement on its own and ``repair_design`` always runs: after
+the patch setup read -10.112 ns, -9.774 ns after ``repair_design`` and
+-1.345 ns after ``repair_timing``; 668 cells added and 21 moved or resized
+before routing. Routing went to 0 violations, antenna passes on 31 nets and
+fewer, and the route settled with 0 antenna, 0 open and 0 markers: 716
+cells added (diodes included), 13 moved, 21 resized, 295 removed, 6,741
+nets with changed wiring. Its function is that of attempt 5 (the same
+patch and mapping), so its equivalence fails the same way; it was not
+signed off.

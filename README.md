@@ -105,7 +105,12 @@ stage had read +0.012 ns. The stage timed the changed nets that keep their
 names on their old extraction; the fix (estimate each changed net on its
 own, then repair) is known and not yet run. `ufa_eco2` stopped at its
 start: its patch names cells of ECO 1's synthesized netlist, not of
-`ufa_eco1`'s database.
+`ufa_eco1`'s database. Sign-off of the attempt-5 layout: 22 groups
+pass (frozen, DRC, LVS, routing among them), but its netlist differs from
+the patched RTL on 7 registers (the lower-queue turn), so the patch as
+mapped is wrong; attempt 6 (commit 3afcb71) fixes the timing reading
+(-1.345 ns before routing instead of a false +0.012) and routed clean, not
+signed off.
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
@@ -113,7 +118,8 @@ start: its patch names cells of ECO 1's synthesized netlist, not of
 | patch equal to the patched RTL's synthesis | proved | **partly**: 530 gates and 7 flops, each resynthesized cone proved against the cone it replaces; 143 reused start nets and 1 cut point rest on simulation only; the layout's netlist fails sign-off equivalence on 7 registers and gate-level bench on 6 of 22 runs | 171 gates, same method, not run through sign-off | `ufa_eco1-patch`, sign-off `equiv` and `gatesim` of attempt 5 |
 | cells added plus moved | at most 300 | **583** (582 added with the antenna diodes, 1 moved, 4 resized; 295 removed) | not built | `release_eco1` attempt 5 log |
 | setup, slow, extracted (stage's estimate) | 0 ns | **-13.708 ns** (+0.012 ns) | not built | own report, `release_eco1` attempt 5 |
-| layout, sign-off run, project checks, views | as the base | **not built** | **not built** | |
+| sign-off run | SIGNOFF PASS | **FAIL** (attempt 5): 22 groups pass, frozen, DRC, LVS, routing and clocks among them; equiv, rtl, gatesim, power, ir, slack, electrical and goals fail | not built | runs/release_revisions.rst |
+| project checks, views | as the base | not run | not built | |
 
 The sign-off command has not been run on any level from a clean checkout
 with `make signoff` in one go; each level's figures come from the stages
