@@ -201,6 +201,9 @@ the patch setup read -10.112 ns, -9.774 ns after ``repair_design`` and
 before routing. Routing went to 0 violations, antenna passes on 31 nets and
 fewer, and the route settled with 0 antenna, 0 open and 0 markers: 716
 cells added (diodes included), 13 moved, 21 resized, 295 removed, 6,741
-nets with changed wiring. Its function is that of attempt 5 (the same
-patch and mapping), so its equivalence fails the same way; it was not
-signed off.
+nets with changed wiring. Fill, netlist and extraction followed
+(``ufa_eco1-finish`` in the scratch folder); own report on that extraction
+at slow: setup -2.938 ns, worst ``packer.qw_nonempty[1]_reg`` to
+``packer.u_select.eval_length[4]_reg`` (against -13.708 ns in attempt 5).
+Its function is that of attempt 5 (the same patch and mapping), so its
+equivalence would fail the same way; it was not signed off.

@@ -75,4 +75,4 @@ release_eco1,8b806af,revision ECO (attempt 4),0.003,,0.036,,0,,"on a copy of the
 polish_pass,f2eea39,back checks,,,,,,,"scan shift on the final netlist PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 526,590 shapes; strap case fails); idle power PASS 7.5% (idle 4.119, load 55.200 mW; swapped windows fail)"
 release_eco1,b93dacd,revision ECO (attempt 5),0.012,,0.043,,0,,"on the polished base: 0 violations, antenna nets 21/4/0, 0 open; 582 added (diodes included), 295 removed, 1 moved, 4 resized; 5,797 nets rewired; over the 300 limit"
 release_eco1,b93dacd,signoff ufa_eco1 (attempt 5),-13.708,-338,,,0,,"SIGNOFF FAIL: 22 pass (frozen, drc, lvs, routing, antenna, clocks, bench 15/15); equiv and rtl differ on 7 registers, gatesim 16/22, power and ir not run (workload fails), slack, electrical (24 slew, 4 load, 28 fanout), cells_disturbed 545"
-release_eco1,3afcb71,revision ECO (attempt 6),-1.345,,0.043,,0,,"changed nets estimated alone: -10.112 after the patch, -1.345 after repair; 716 added, 13 moved, 21 resized; settled clean; not signed off"
+release_eco1,3afcb71,revision ECO (attempt 6),-1.345,,0.043,,0,,"changed nets estimated alone: -10.112 after the patch, -1.345 after repair; 716 added, 13 moved, 21 resized; settled clean; extracted setup -2.938 ns at slow (own report); not signed off"

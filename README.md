@@ -109,8 +109,8 @@ start: its patch names cells of ECO 1's synthesized netlist, not of
 pass (frozen, DRC, LVS, routing among them), but its netlist differs from
 the patched RTL on 7 registers (the lower-queue turn), so the patch as
 mapped is wrong; attempt 6 (commit 3afcb71) fixes the timing reading
-(-1.345 ns before routing instead of a false +0.012) and routed clean, not
-signed off.
+(-1.345 ns before routing instead of a false +0.012) and routed clean to
+-2.938 ns on extraction (own report at slow), not signed off.
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
