@@ -454,10 +454,22 @@ scripts stay as they are.
    match by name between the start's netlist and the new one. The endpoints
    whose next-state logic differs are found by simulation and structure, the
    new netlist's cones of those endpoints are cut at every net that equals a
-   start net (by structure, or by simulation and then a SAT proof), and the
-   logic between the cuts is synthesized again alone and proved equal to the
-   cone it replaces. The result is a list of gates, registers and cut points
-   in ``patch.json``.
+   start net (by structure, or by simulation alone), and the logic between
+   the cuts is synthesized again alone and proved equal to the cone it
+   replaces. Then the start netlist as patched is proved against the new
+   netlist whole: both are cut at their registers, macros and input ports,
+   and Yosys proves by SAT, point by point, that every register's next state
+   (D where every clock gate above it is enabled, Q elsewhere), every other
+   register and macro input and every output port are equal. Points left
+   unproved take the new netlist's own logic in a second attempt, with start
+   nets reused by structure only in every cut cone and in those points'
+   cones; a patch with a point still unproved after three attempts stops the
+   stage. The stage then inverts one reconnected endpoint of the proved patch
+   (``tests/cases/break_patch.py``) and the proof must name unproved points
+   on it. ECO 2 starts from the base's netlist with ECO 1's patch applied
+   under the names that ECO 1's routed stage gives its cells, so that its
+   patch names cells that ``ufa_eco1``'s database holds. The result is a list
+   of gates, registers and cut points in ``patch.json``.
 4. ``ufa_eco1-route`` (``flow/scripts/eco_apply.tcl``): the patch is mapped
    into the routed database by readable edits, cells found by name: new
    gates and flops are created and connected, the changed endpoints are
@@ -506,21 +518,34 @@ ECO 1 does not meet it. The patch methods tried, each on the same netlists:
        proved)
    * - Cut cones synthesized again alone (``area_rewrite``), proved equal
      - 530
-     - and 7 flops; the stage in make
+     - and 7 flops; proved per cone only; the layout failed sign-off's
+       equivalence on 7 registers (attempt 5)
+   * - The same, then the whole patch proved; unproved points take the new
+       netlist's logic, with start nets reused by structure only in their
+       cones and in the cut cones that they read
+     - 665
+     - and 7 flops; proved whole at the second attempt (run release_eco1,
+       attempt 7)
 
-The ECO 1 patch therefore creates 537 cells and sweeps 295 start cells; with
-its repairs, 545 cells are added and 4 moved before routing. The
+The ECO 1 patch of attempt 5 created 537 cells and swept 295 start cells;
+with its repairs, 545 cells were added and 4 moved before routing. The
 rule itself is a small counter and a compare, but synthesis spread the new
 queue choice through the selector's length, offset and frame-ID logic, and
-every gate on a changed cone is new. ECO 2 creates 171 gates and no flop.
+every gate on a changed cone is new. The proved patch needs 665 gates: the
+7 points that simulation matched wrongly (the revision register's read-back
+bit and the new turn logic) lie below 1,565 public nets of the selector and
+register file, whose cut cones then reuse start nets by structure only.
 
 What the proofs cover: each cut cone synthesized again is proved equal to
-the cone it replaces, with the cut points as its inputs. The matches that
-pick the start nets it reads are not all proved: in ECO 1, 143 reused start
-nets and 1 cut point rest on random simulation of both netlists alone. The
-ECO 1 layout (runs/release_revisions.rst, attempt 5) fails sign-off's
-equivalence on 7 registers (five of the new flops, ``eval_close_new`` and
-``cdc_read_data[0]``) and its gate-level bench on 6 of 22 runs, so the
-patch as mapped is wrong; whether an unproved match or the mapping into the
-database is at fault was not traced. Each simulation-only match needs a SAT
-proof, or the new netlist's own logic in its place.
+the cone it replaces, with the cut points as its inputs, and the start
+netlist as patched is proved equal to the revision's netlist at every
+register's next state, every other register and macro input and every
+output port (16,637 points for ECO 1). The first attempt of ECO 1 left 7
+points unproved: ``cdc_read_data[0]`` (the revision number read back, which
+differs only when that register's address is read, an input that random
+simulation of 8,192 patterns did not draw), ``eval_close_new`` and five of
+the new turn flops. These are the 7 registers on which sign-off's
+equivalence failed the layout of attempt 5, whose patch the proof also
+rejects when given it alone (``eco_diff.py --prove``). The proof does not
+cover the mapping into the database; sign-off's ``equiv`` and ``rtl``
+checks of the final netlist do.

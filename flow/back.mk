@@ -50,7 +50,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle polish finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle polish polish2 finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -153,11 +153,23 @@ polish: settle
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/polish.odb -- $(OPENROAD) flow/scripts/polish.tcl
 
+# SECOND POLISH ROUND
+# The same stage on the first round's result, with its own extraction: the first round's edits are timed there on
+# placement estimates, and in run polish_pass its new enable buffer's net routed to 523 fF (1.24 ns of the worst
+# path) and five SRAM outputs went over their load once its hold buffers were routed
+polish2: polish
+	INPUT_DB=$(FLOW_BUILD)/polish.odb STAGE_DB=$(FLOW_BUILD)/polish2.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish2_congestion.rpt \
+	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish2_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish2_antennas.rpt \
+	  $(POLISH_STAGE) $(FLOW_BUILD)/polish2.stamp --log $(FLOW_BUILD)/polish2.log \
+	  --inputs $(FLOW_BUILD)/polish.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --outputs $(FLOW_BUILD)/polish2.odb -- $(OPENROAD) flow/scripts/polish.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: polish
-	INPUT_DB=$(FLOW_BUILD)/polish.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: polish2
+	INPUT_DB=$(FLOW_BUILD)/polish2.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/polish.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/polish2.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl

@@ -12,15 +12,20 @@ export ECO_INSTANCE_LIMIT = 300
 ECO_APPLY_STAGE = python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS) ECO_INSTANCE_LIMIT'
 
 # START OF A REVISION
+# Every patch is taken against the base's synthesized netlist with the patches of the revisions before it applied,
+# under the names that their routed stages gave the new cells in the database (ECO 2's patch first named cells of
+# ECO 1's own synthesis, which its database does not hold)
 eco_start_build = $(if $(filter ufa,$($1_START)),build/ufa,$(ECO_BUILD)/$($1_START))
-eco_start_synth_target = $(if $(filter ufa,$($1_START)),synth,$($1_START)-synth)
+eco_start_patch_target = $(if $(filter ufa,$($1_START)),synth,$($1_START)-patch)
 eco_start_final_target = $(if $(filter ufa,$($1_START)),finish,$($1_START)-finish)
+eco_start_patches = $(if $(filter ufa,$($1_START)),,$(call eco_start_patches,$($1_START)) $(ECO_BUILD)/$($1_START)/patch.json)
 
 define eco_revision
 $1_BUILD := $(ECO_BUILD)/$1
-$1_START_SYNTH ?= $$(call eco_start_build,$1)/synth/ufa.v
+$1_START_SYNTH ?= build/ufa/synth/ufa.v
+$1_START_PATCH_FILES ?= $$(strip $$(call eco_start_patches,$1))
 $1_START_FINAL ?= $$(call eco_start_build,$1)/final
-$1_START_SYNTH_TARGET ?= $$(call eco_start_synth_target,$1)
+$1_START_PATCH_TARGET ?= $$(call eco_start_patch_target,$1)
 $1_START_FINAL_TARGET ?= $$(call eco_start_final_target,$1)
 $1_ORFS := $(CURDIR)/$(ECO_BUILD)/$1/orfs
 $1_ORFS_NETLIST := $(CURDIR)/$(ECO_BUILD)/$1/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
@@ -52,12 +57,21 @@ $1-synth: $1-rtl
 	  python3 flow/cell_count.py $$($1_BUILD)/synth/ufa.v | tee $$($1_BUILD)/synth/cells.txt'
 
 # FUNCTIONAL PATCH
-$1-patch: $1-synth $$($1_START_SYNTH_TARGET)
+# Matched by simulation, then the base as patched proved against the revision's netlist point by point; points
+# left unproved take the revision's own logic in the next attempt (flow/eco_diff.py). The proof must then fail on a
+# copy of the patch with one reconnected endpoint inverted, by naming unproved points (a crash is no such failure).
+$1_DIFF = python3 flow/eco_diff.py --prefix $1 $$(foreach patch,$$($1_START_PATCH_FILES),--start-patch $$(patch)) \
+	    $$($1_START_SYNTH) $$($1_BUILD)/synth/ufa.v --liberty $$(LIB_FILES)
+$1-patch: $1-synth $$($1_START_PATCH_TARGET)
 	$$(STAGE) $$($1_BUILD)/patch.stamp --log $$($1_BUILD)/patch.log \
-	  --inputs $$($1_START_SYNTH) $$($1_BUILD)/synth/ufa.v flow/eco_diff.py $$(LIB_FILES) \
-	  --outputs $$($1_BUILD)/patch.json -- \
-	  python3 flow/eco_diff.py --prefix $1 --resynthesize --liberty $$(LIB_FILES) --output $$($1_BUILD)/patch.json \
-	    $$($1_START_SYNTH) $$($1_BUILD)/synth/ufa.v
+	  --inputs $$($1_START_SYNTH) $$($1_START_PATCH_FILES) $$($1_BUILD)/synth/ufa.v flow/eco_diff.py \
+	    tests/cases/break_patch.py $$(LIB_FILES) \
+	  --outputs $$($1_BUILD)/patch.json $$($1_BUILD)/patch_broken.json -- sh -c '\
+	  $$($1_DIFF) --resynthesize --output $$($1_BUILD)/patch.json && \
+	  python3 tests/cases/break_patch.py $$($1_BUILD)/patch.json $$($1_BUILD)/patch_broken.json && \
+	  { $$($1_DIFF) --prove $$($1_BUILD)/patch_broken.json --resynthesis-work $$($1_BUILD)/proof_broken \
+	      > $$($1_BUILD)/proof_broken.log 2>&1; status=$$$$?; cat $$($1_BUILD)/proof_broken.log; \
+	    test $$$$status -eq 1 && grep -q "^not proved:" $$($1_BUILD)/proof_broken.log; }'
 
 # PATCHED AND ROUTED DATABASE
 $1-route: $1-patch $$($1_START_FINAL_TARGET)

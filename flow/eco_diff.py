@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import os
@@ -871,7 +872,10 @@ def check_loops(base, drivers, gates):
 
 
 # PATCH
-def build_patch(base, new, prefix, cut_patterns):
+# A strict patch reuses a base net only where its structure matches, never by simulation alone: each endpoint named
+# in strict_endpoints takes the revision's logic, and each cut point named in strict_cuts is patched unless its
+# structure matches and its new cone reuses base nets by structure only.
+def build_patch(base, new, prefix, cut_patterns, strict_endpoints=frozenset(), strict_cuts=frozenset()):
     identity = Identity()
     base_sources, base_clock_nets = clock_structure(base)
     new_sources, new_clock_nets = clock_structure(new)
@@ -920,19 +924,23 @@ def build_patch(base, new, prefix, cut_patterns):
         matches["endpoints by structure" if exact else "endpoints by simulation only"] += 1
         return True
 
-    def base_equal(signature, structure, limit):
+    def base_equal(signature, structure, limit, strict=False):
         candidates = {number: source for number, (source, last) in base_by_signature.get(signature, {}).items()
                       if last < limit}
         if not candidates:
             return None
         exact = structure in candidates
+        if strict and not exact:
+            return None
         matches["reused by structure" if exact else "reused by simulation only"] += 1
         return candidates[structure] if exact else candidates[min(candidates)]
 
     # A net that is the complement of a base net becomes an inverter on that net
     inverters = {}
 
-    def base_complement(signature, limit):
+    def base_complement(signature, limit, strict=False):
+        if strict:
+            return None
         candidates = {number: source for number, (source, last) in base_by_signature.get(MASK ^ signature, {}).items()
                       if last < limit}
         if not candidates:
@@ -974,19 +982,24 @@ def build_patch(base, new, prefix, cut_patterns):
     def cell_name(name):
         return name if new.kind(name) == "register" else f"{prefix}_{name.strip('_')}"
 
-    def copy_source(source):
+    # A cell copied strictly once is copied again strictly if it was first copied otherwise
+    strict_cells = {name for key in strict_endpoints if key[0] == "next" and key[1] not in base.cells
+                    for name in [key[1]]}
+
+    def copy_source(source, strict=False):
         name, pin = source
         kind = new.kind(name)
-        if kind == "register":
-            if name in base.cells:
+        if kind in ("register", "gate"):
+            if kind == "register" and name in base.cells:
                 raise PatchError(f"register {name} output {pin} does not match the base")
-            if name not in new_registers:
-                new_registers[name] = None
+            table = new_registers if kind == "register" else new_cells
+            if name not in table:
+                table[name] = None
                 pending.append(name)
-        elif kind == "gate":
-            if name not in new_cells:
-                new_cells[name] = None
-                pending.append(name)
+            if strict and name not in strict_cells:
+                strict_cells.add(name)
+                if table[name] is not None:
+                    pending.append(name)
         else:
             raise PatchError(f"{name}/{pin} ({kind}) has no equal in the base")
         if source not in output_nets:
@@ -994,30 +1007,31 @@ def build_patch(base, new, prefix, cut_patterns):
         return {"new": cell_name(name), "pin": pin}
 
     # Base logic below the cut at position limit or later is not read, and copied gates take the same limit
-    def reference(bit, limit):
+    def reference(bit, limit, strict=False):
         source = new_cones.source(bit)
         if source[0] == "constant":
             return {"constant": source[1]}
         new_cones.of(bit)
-        equal = base_equal(new_cones.signature[bit], new_cones.structure[bit], limit)
+        equal = base_equal(new_cones.signature[bit], new_cones.structure[bit], limit, strict)
         if equal is not None:
             return base_reference(equal)
-        inverted = base_complement(new_cones.signature[bit], limit)
+        inverted = base_complement(new_cones.signature[bit], limit, strict)
         if inverted is not None:
             return inverted
         if source[0] == "port":
             raise PatchError(f"{bit}: source {source} has no equal in the base")
-        return copy_source(source)
+        return copy_source(source, strict)
 
     def copy_pending(limit):
         while pending:
             name = pending.pop()
             master, pins = new.cells[name]
+            strict = name in strict_cells
             inputs = {}
             for pin, bit in sorted(pins.items()):
                 if new.direction(master, pin) == "output" or pin in clock_pins(new, name):
                     continue
-                inputs[pin] = reference(bit, limit)
+                inputs[pin] = reference(bit, limit, strict)
             record = {"name": cell_name(name), "master": master, "inputs": inputs}
             if name in new_registers:
                 record["clock"] = map_clock(new_sources[(name, "CLK")], pairs, name)
@@ -1037,25 +1051,28 @@ def build_patch(base, new, prefix, cut_patterns):
     cuts_by_name = {cut["name"]: cut for cut in cuts}
     for position, cut in enumerate(cuts):
         base_driver = cut["source"]
+        strict_cut = cut["name"] in strict_cuts or any(bit in strict_cuts for bit in cut.get("inputs", {}).values())
         structure, signature = cut["override"]
         base_structure, base_signature = base_cones.driver_function(base.cells[base_driver[0]][1][base_driver[1]])
         later = set()
         for driver in gate_inputs(base, base_driver):
             later |= {rank[driver]} if driver in rank else above[driver]
-        if signature == base_signature and max(later, default=-1) < position:
+        if signature == base_signature and max(later, default=-1) < position and \
+                (structure == base_structure or not strict_cut):
             matches["cut points by structure" if structure == base_structure else "cut points by simulation only"] += 1
             continue
         if "master" in cut:
             driver = add_cell("shadow", cut["master"], {pin: base_reference(cuts_by_name[bit]["source"])
-                                                        if bit in cuts_by_name else reference(new.resolve(bit), position)
+                                                        if bit in cuts_by_name else reference(new.resolve(bit), position, strict_cut)
                                                         for pin, bit in cut["inputs"].items()}, cut["output"])
         else:
             new_bit = new.resolve(cut["name"])
-            equal = base_equal(signature, structure, position)
+            equal = base_equal(signature, structure, position, strict_cut)
             if equal is not None:
                 driver = add_cell("buffer", "sg13g2_buf_1", {"A": base_reference(equal)}, "X")
             else:
-                driver = base_complement(signature, position) or copy_source(new_cones.source(new_bit))
+                driver = base_complement(signature, position, strict_cut) or \
+                    copy_source(new_cones.source(new_bit), strict_cut)
             copy_pending(position)
         # One new output can take the place of one base driver only
         if driver in [record["source"] for record in drivers]:
@@ -1083,6 +1100,9 @@ def build_patch(base, new, prefix, cut_patterns):
             value &= enable(gate)
         return value
 
+    # Endpoints that a proof found unequal, by the proof's keys: a register's next state stands for its D
+    strict_pins = {("port", key[1]) if key[0] == "port" else (key[1], "D") if key[0] == "next" else key[1:]
+                   for key in strict_endpoints}
     next_state_checked = set()
     for key, source in sorted(new_sources.items()):
         name = key[0]
@@ -1103,19 +1123,22 @@ def build_patch(base, new, prefix, cut_patterns):
             old_next = (old_enable & old_data) | (~old_enable & state & MASK)
             next_state = (enable & data) | (~enable & state & MASK)
             next_state_checked.add(name)
-            if old_next == next_state:
+            strict = (name, "D") in strict_pins
+            if old_next == next_state and not strict:
                 matches["registers with other gating, next state equal"] += 1
                 continue
             endpoint = {"cell": name, "pin": "D"}
             if enable == old_enable:
-                reconnections.append({"endpoint": endpoint, "source": reference(new.cells[name][1]["D"], unlimited)})
+                reconnections.append({"endpoint": endpoint,
+                                      "source": reference(new.cells[name][1]["D"], unlimited, strict)})
             elif (MASK ^ old_enable) & (next_state ^ state) == 0:
-                select = reference(new.cells[new_chain[0]][1]["GATE"], unlimited)
+                select = reference(new.cells[new_chain[0]][1]["GATE"], unlimited, strict)
                 for gate in new_chain[1:]:
                     select = add_cell("enable", "sg13g2_and2_1",
-                                      {"A": select, "B": reference(new.cells[gate][1]["GATE"], unlimited)}, "X")
-                hold = add_cell("hold", "sg13g2_mux2_1", {"A0": reference(new.cells[name][1]["Q"], unlimited),
-                                                          "A1": reference(new.cells[name][1]["D"], unlimited),
+                                      {"A": select, "B": reference(new.cells[gate][1]["GATE"], unlimited, strict)},
+                                      "X")
+                hold = add_cell("hold", "sg13g2_mux2_1", {"A0": reference(new.cells[name][1]["Q"], unlimited, strict),
+                                                          "A1": reference(new.cells[name][1]["D"], unlimited, strict),
                                                           "S": select}, "X")
                 reconnections.append({"endpoint": endpoint, "source": hold})
             else:
@@ -1142,9 +1165,12 @@ def build_patch(base, new, prefix, cut_patterns):
             base_key = key
         if base_key not in base_endpoints:
             raise PatchError(f"endpoint {key[0]}/{key[1]} is missing from the base")
-        if same(bit, base_endpoints[base_key]):
+        strict = base_key in strict_pins
+        if not strict and same(bit, base_endpoints[base_key]):
             continue
-        reconnections.append({"endpoint": endpoint_record(base_key), "source": reference(bit, unlimited)})
+        if strict:
+            matches["endpoints taken strictly after a failed proof"] += 1
+        reconnections.append({"endpoint": endpoint_record(base_key), "source": reference(bit, unlimited, strict)})
     copy_pending(unlimited)
 
     for (name, pin), net in output_nets.items():
@@ -1361,6 +1387,331 @@ def resynthesize(patch, library, liberty_paths, work, scripts):
     return result
 
 
+# START PATCHES
+# A revision that starts from another revision starts from the base netlist with the earlier patches applied, under
+# the names that the routed stage gives their cells and nets in the database: a cut point's net passes to its new
+# driver, and the old driver's output is left on a net of its own. As there, a reference to the old driver's pin
+# reads the cut net, so every reference is resolved before the old drivers are cut away.
+def apply_patch(netlist, patch):
+    prefix = patch["prefix"]
+    cells = netlist.cells
+    for record in patch["gates"] + patch["registers"]:
+        if record["name"] in cells:
+            raise PatchError(f"{record['name']} of the start patch is already in {netlist.path}")
+    outputs = {}
+    for record in patch["gates"] + patch["registers"]:
+        for pin, net in record["outputs"].items():
+            outputs[(record["name"], pin)] = net
+    for record in patch["drivers"]:
+        cell, pin = record["driver"]["cell"], record["driver"]["pin"]
+        source = record["source"]
+        if "new" not in source:
+            raise PatchError(f"cut point {record['name']} of the start patch is driven by a base net")
+        outputs[(source["new"], source["pin"])] = cells[cell][1][pin]
+
+    def net(reference):
+        key = reference_key(reference)
+        if key[0] == "constant":
+            return f"1'{key[1]}"
+        if key[0] == "port":
+            return key[1]
+        if key[0] == "cell":
+            bit = cells.get(key[1], (None, {}))[1].get(key[2])
+            if bit is None:
+                raise PatchError(f"the start patch reads {key[1]}/{key[2]}, which {netlist.path} does not connect")
+            return bit
+        return outputs[(key[1], key[2])]
+
+    for record in patch["gates"] + patch["registers"]:
+        pins = {pin: net(reference) for pin, reference in record["inputs"].items()}
+        pins.update({pin: outputs[(record["name"], pin)] for pin in record["outputs"]})
+        if "clock" in record:
+            clock = record["clock"]
+            pins["CLK"] = clock["port"] if "port" in clock else cells[clock["cell"]][1]["GCLK"]
+        cells[record["name"]] = (record["master"], pins)
+    reconnected = []
+    for record in patch["reconnections"]:
+        endpoint = record["endpoint"]
+        if "port" in endpoint:
+            raise PatchError(f"the start patch drives port {endpoint['port']} anew, which a start netlist cannot take")
+        reconnected.append((endpoint["cell"], endpoint["pin"], net(record["source"])))
+    for cell, pin, bit in reconnected:
+        cells[cell][1][pin] = bit
+    for index, record in enumerate(patch["drivers"]):
+        cells[record["driver"]["cell"]][1][record["driver"]["pin"]] = f"{prefix}_cut_{index}"
+    netlist.path = f"{netlist.path} with {prefix}"
+    netlist.index()
+
+
+# PROOF OF THE PATCH
+# Simulation matches the base's nets with the revision's by signature, which is no proof: a net that differs only
+# under a rare input (an address compare of many bits) reads equal on every pattern. So the base as patched and
+# the revision are compared whole. Each is cut at its registers, macros and input ports, which become shared
+# inputs named by instance and pin, and each must give the same next state for every register (D where every
+# clock gate above it is enabled, GATE or SCE, and Q elsewhere), the same value at every other register and macro
+# input, and the same output ports. Yosys proves each compared point by SAT (equiv_simple); the points that it
+# does not prove are returned by key.
+PROOF_JOBS = 4
+
+
+class LogicView:
+    def __init__(self, netlist, tag, ports, clock_nets):
+        self.netlist = netlist
+        self.tag = tag
+        self.ports = ports
+        self.clock_nets = clock_nets
+        self.wires = {}
+        self.overrides = {}
+        self.cut_outputs = set()
+        self.instances = []
+        self.assigns = []
+        self.inputs = set()
+        self.outputs = {}
+
+    def port(self, key):
+        if key not in self.ports:
+            self.ports[key] = f"{'i' if key[0] == 'in' else 'o'}_{len(self.ports)}"
+        return self.ports[key]
+
+    def input(self, key):
+        name = self.port(("in",) + key)
+        self.inputs.add(name)
+        return name
+
+    def wire(self, key):
+        if key not in self.wires:
+            self.wires[key] = f"{self.tag}_w{len(self.wires)}"
+        return self.wires[key]
+
+    def net(self, bit):
+        netlist = self.netlist
+        bit = netlist.resolve(bit)
+        if bit.startswith("1'"):
+            return f"1'b{bit[2]}"
+        if bit in self.overrides:
+            return self.overrides[bit]
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            raise PatchError(f"{netlist.path}: {bit} has no driver")
+        if driver[0] == "port":
+            return self.input(("port", bit))
+        name, pin = driver
+        kind = netlist.kind(name)
+        if kind == "gate":
+            if bit in self.clock_nets:
+                raise PatchError(f"{netlist.path}: clock net {bit} reaches data logic")
+            return self.wire(("net", bit))
+        if kind == "clock_gate":
+            raise PatchError(f"{netlist.path}: clock gate {name} reaches data logic")
+        return self.input((kind, name, pin))
+
+    def gates(self):
+        netlist = self.netlist
+        for name in sorted(netlist.cells):
+            if netlist.kind(name) != "gate":
+                continue
+            master, pins = netlist.cells[name]
+            outputs = [bit for pin, bit in pins.items() if netlist.direction(master, pin) == "output"]
+            if any(netlist.resolve(bit) in self.clock_nets for bit in outputs):
+                continue
+            connections = []
+            for pin, bit in sorted(pins.items()):
+                if netlist.direction(master, pin) != "output":
+                    connections.append(f".{pin}({self.net(bit)})")
+                elif (name, pin) in self.cut_outputs:
+                    connections.append(f".{pin}({self.wire(('cut', name, pin))})")
+                else:
+                    connections.append(f".{pin}({self.wire(('net', netlist.resolve(bit)))})")
+            self.instances.append(f"  {master} {self.tag}_c{len(self.instances)} ({', '.join(connections)});")
+
+    def compare(self, key, expression):
+        self.outputs[self.port(("out",) + key)] = expression
+
+    def enable(self, gate_pins):
+        terms = [f"({' | '.join(pins)})" for pins in gate_pins]
+        return " & ".join(terms) if terms else "1'b1"
+
+    def text(self, module, inputs, outputs):
+        lines = [f"module {module} ({', '.join(inputs + outputs)});"]
+        lines += [f"  input {name};" for name in inputs]
+        lines += [f"  output {name};" for name in outputs]
+        lines += [f"  wire {name};" for name in sorted(self.wires.values())]
+        lines += self.instances
+        lines += [f"  assign {name} = {self.outputs[name]};" for name in outputs]
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
+
+def compared_cells(netlist, view, sources, data_pin, register_chain, gate_enable, extra=()):
+    """Next state of each register and the value of every other register and macro input, into the view."""
+    registers = [(name, netlist.cells[name]) for name in netlist.cells
+                 if netlist.kind(name) in ("register", "latch", "macro")]
+    registers += list(extra)
+    for name, (master, pins) in registers:
+        kind = netlist.kind(name) if name in netlist.cells else "register"
+        for pin in sorted(pins):
+            if pin in ("CLK", "A_CLK", "B_CLK") or pin.startswith(("Q", "A_DOUT", "B_DOUT")):
+                continue
+            value = data_pin(name, pin)
+            if value is None:
+                continue
+            if kind == "register" and pin == "D":
+                enable = view.enable([gate_enable(gate) for gate in register_chain(name)])
+                view.compare(("next", name),
+                             f"({enable}) ? {value} : {view.input(('register', name, 'Q'))}")
+            else:
+                view.compare(("pin", name, pin), value)
+
+
+def gate_liberty(netlist, paths):
+    """The Liberty files that define the gates of a netlist."""
+    masters = {master for name, (master, _) in netlist.cells.items() if netlist.kind(name) == "gate"}
+    chosen = [path for path in paths if masters & set(read_liberty([path]))]
+    if not chosen:
+        raise PatchError("no Liberty file defines the netlist's gates")
+    return chosen
+
+
+def prove_patch(base, new, patch, liberty_paths, work):
+    os.makedirs(work, exist_ok=True)
+    ports = {}
+    new_sources, new_clock_nets = clock_structure(new)
+    base_sources, base_clock_nets = clock_structure(base)
+
+    # The revision
+    gold = LogicView(new, "g", ports, new_clock_nets)
+    gold.gates()
+
+    def gold_pin(name, pin):
+        master, pins = new.cells[name]
+        if new.direction(master, pin) == "output":
+            return None
+        return gold.net(pins[pin])
+
+    def gold_enable(gate):
+        pins = new.cells[gate][1]
+        return [gold.net(pins[pin]) for pin in ("GATE", "SCE") if pin in pins]
+
+    compared_cells(new, gold, new_sources, gold_pin, lambda name: gate_chain(new_sources, name), gold_enable)
+    for port, bit in new.output_bits():
+        gold.compare(("port", port), gold.net(bit))
+
+    # The base as patched
+    view = LogicView(base, "p", ports, base_clock_nets)
+    new_outputs = {}
+    for record in patch["gates"]:
+        for pin in record["outputs"]:
+            new_outputs[(record["name"], pin)] = view.wire(("new", record["name"], pin))
+    registers = {record["name"]: record for record in patch["registers"]}
+
+    def reference(ref):
+        key = reference_key(ref)
+        if key[0] == "constant":
+            return f"1'b{key[1]}"
+        if key[0] == "port":
+            return view.net(key[1])
+        if key[0] == "cell":
+            bit = base.cells[key[1]][1].get(key[2])
+            if bit is None:
+                raise PatchError(f"the patch reads {key[1]}/{key[2]}, which is not connected in the base")
+            return view.net(bit)
+        if key[1] in registers:
+            return view.input(("register", key[1], key[2]))
+        if (key[1], key[2]) not in new_outputs:
+            raise PatchError(f"the patch reads {key[1]}/{key[2]}, which it does not define")
+        return new_outputs[(key[1], key[2])]
+
+    for record in patch["drivers"]:
+        cell, pin = record["driver"]["cell"], record["driver"]["pin"]
+        view.cut_outputs.add((cell, pin))
+    for record in patch["drivers"]:
+        cell, pin = record["driver"]["cell"], record["driver"]["pin"]
+        view.overrides[base.resolve(base.cells[cell][1][pin])] = reference(record["source"])
+    view.gates()
+    for record in patch["gates"]:
+        connections = [f".{pin}({reference(ref)})" for pin, ref in sorted(record["inputs"].items())]
+        connections += [f".{pin}({new_outputs[(record['name'], pin)]})" for pin in sorted(record["outputs"])]
+        view.instances.append(f"  {record['master']} p_c{len(view.instances)} ({', '.join(connections)});")
+    reconnected = {}
+    for record in patch["reconnections"]:
+        endpoint = record["endpoint"]
+        key = ("port", endpoint["port"]) if "port" in endpoint else (endpoint["cell"], endpoint["pin"])
+        reconnected[key] = reference(record["source"])
+
+    def patched_pin(name, pin):
+        if name in registers:
+            ref = registers[name]["inputs"].get(pin)
+            return None if ref is None else reference(ref)
+        master, pins = base.cells[name]
+        if base.direction(master, pin) == "output":
+            return None
+        if (name, pin) in reconnected:
+            return reconnected[(name, pin)]
+        return view.net(pins[pin])
+
+    def patched_enable(gate):
+        pins = base.cells[gate][1]
+        return [patched_pin(gate, pin) for pin in ("GATE", "SCE") if pin in pins]
+
+    def patched_chain(name):
+        if name not in registers:
+            return gate_chain(base_sources, name)
+        clock = registers[name]["clock"]
+        if "port" in clock:
+            return []
+        return [clock["cell"]] + gate_chain(base_sources, clock["cell"])
+
+    extra = [(name, (record["master"], {pin: None for pin in record["inputs"]})) for name, record in registers.items()]
+    compared_cells(base, view, base_sources, patched_pin, patched_chain, patched_enable, extra)
+    for port, bit in base.output_bits():
+        view.compare(("port", port), reconnected.get(("port", port)) or view.net(bit))
+
+    missing = sorted(key for key, name in ports.items() if key[0] == "out"
+                     and (name in gold.outputs) != (name in view.outputs))
+    inputs = sorted(name for key, name in ports.items() if key[0] == "in")
+    outputs = sorted(name for key, name in ports.items() if key[0] == "out"
+                     and name in gold.outputs and name in view.outputs)
+    # The points are proved in PROOF_JOBS parts side by side; each part keeps only the logic of its own points
+    names = {name: key[1:] for key, name in ports.items() if key[0] == "out"}
+    parts = [outputs[index::PROOF_JOBS] for index in range(PROOF_JOBS)]
+    scripts = []
+    for index, part in enumerate(parts):
+        with open(f"{work}/gold_{index}.v", "w") as stream:
+            stream.write(gold.text("gold", inputs, part))
+        with open(f"{work}/gate_{index}.v", "w") as stream:
+            stream.write(view.text("gate", inputs, part))
+        scripts.append([*(f"read_liberty -ignore_miss_func {path}" for path in liberty_paths),
+                        f"read_verilog {work}/gold_{index}.v", f"read_verilog {work}/gate_{index}.v",
+                        "flatten gold gate", "opt_clean", "equiv_make gold gate equiv", "hierarchy -top equiv",
+                        "equiv_simple", "equiv_status"])
+    with concurrent.futures.ThreadPoolExecutor(PROOF_JOBS) as pool:
+        logs = list(pool.map(lambda index: run_yosys(scripts[index], work, f"proof_{index}"), range(PROOF_JOBS)))
+    failed = set()
+    total = proven = 0
+    for index, log in enumerate(logs):
+        match = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) "
+                          r"are unproven", log)
+        if not match:
+            raise PatchError(f"cannot read the proof's result in {work}/proof_{index}.log")
+        part_total, part_proven, part_unproven = (int(group) for group in match.groups())
+        if parts[index] and part_total == 0:
+            raise PatchError(f"{work}/proof_{index}.log compared nothing")
+        total += part_total
+        proven += part_proven
+        named = set()
+        for line in log.splitlines():
+            found = re.search(r"Unproven \$equiv .*?\\(o_\d+)_gold", line)
+            if found:
+                named.add(names[found.group(1)])
+        if part_unproven and not named:
+            raise PatchError(f"{part_unproven} points unproven, but none named in {work}/proof_{index}.log")
+        failed |= named
+    failed |= {key[1:] for key in missing}
+    print(f"patch proof: {len(outputs)} points compared, {proven} proved, "
+          f"{len(failed)} not")
+    return sorted(failed, key=repr)
+
+
 def rebuild_patch(patch, block, netlist, script):
     prefix = patch["prefix"]
     names = {name: f"{prefix}_logic_{index}" for index, name in enumerate(sorted(netlist.cells))}
@@ -1422,13 +1773,52 @@ def rebuild_patch(patch, block, netlist, script):
     return result
 
 
+PROOF_ATTEMPTS = 3
+
+
+def cut_names_read(netlist, keys):
+    """Public net names in the combinational fan-in of the compared points, through gates to registers and ports."""
+    sources, _ = clock_structure(netlist)
+    stack = []
+    for key in keys:
+        if key[0] == "port":
+            stack.append(netlist.resolve(key[1]))
+        elif key[0] == "next":
+            stack.append(netlist.cells[key[1]][1]["D"])
+            for gate in (gate_chain(sources, key[1]) if (key[1], "CLK") in sources else []):
+                stack.extend(netlist.cells[gate][1][pin] for pin in ("GATE", "SCE") if pin in netlist.cells[gate][1])
+        elif key[1] in netlist.cells:
+            stack.append(netlist.cells[key[1]][1][key[2]])
+    seen = set()
+    while stack:
+        bit = netlist.resolve(stack.pop())
+        if bit in seen or bit.startswith("1'"):
+            continue
+        seen.add(bit)
+        driver = netlist.driver.get(bit)
+        if driver is None or driver[0] == "port" or netlist.kind(driver[0]) != "gate":
+            continue
+        master, pins = netlist.cells[driver[0]]
+        stack.extend(input_bit for pin, input_bit in pins.items() if netlist.direction(master, pin) != "output")
+    names = set()
+    for wire in netlist.wires:
+        bits = [f"{wire}[{bit}]" for bit in range(min(netlist.widths[wire]), max(netlist.widths[wire]) + 1)] \
+            if wire in netlist.widths else [wire]
+        names.update(bit for bit in bits if netlist.resolve(bit) in seen)
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="functional patch between two flat netlists")
     parser.add_argument("base")
     parser.add_argument("revision")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", required=True, help="start of every new gate and net name")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", help="the patch (required unless --prove)")
+    parser.add_argument("--start-patch", action="append", default=[], metavar="JSON",
+                        help="patch of an earlier revision, applied to the base first; repeat in order")
+    parser.add_argument("--prove", metavar="JSON",
+                        help="only prove this patch against the revision; fails on any unproved point")
     parser.add_argument("--cut", action="append", metavar="PATTERN",
                         help="public nets that may be cut, * for any characters; repeat for more (default: all)")
     parser.add_argument("--no-cut", action="store_true", help="cut at no net")
@@ -1443,13 +1833,44 @@ def main():
     try:
         library = read_liberty(options.liberty)
         base = Netlist(options.base, library)
+        for path in options.start_patch:
+            with open(path) as stream:
+                apply_patch(base, json.load(stream))
         revision = Netlist(options.revision, library)
-        patch = build_patch(base, revision, options.prefix, cut_patterns)
-        if options.resynthesize:
-            work = options.resynthesis_work or os.path.join(os.path.dirname(options.output) or ".", "resynthesis")
-            patch = resynthesize(patch, library, options.liberty, work,
-                                 options.resynthesis_script or list(RESYNTHESIS_SCRIPTS))
-            check_loops(base, patch["drivers"], patch["gates"])
+        if options.prove:
+            with open(options.prove) as stream:
+                patch = json.load(stream)
+            failed = prove_patch(base, revision, patch, gate_liberty(base, options.liberty),
+                                 options.resynthesis_work or f"{options.prove}.proof")
+            for key in failed:
+                print(f"not proved: {' '.join(key)}")
+            sys.exit(1 if failed else 0)
+        if not options.output:
+            raise PatchError("--output is required")
+        work = options.resynthesis_work or os.path.join(os.path.dirname(options.output) or ".", "resynthesis")
+        strict_endpoints = set()
+        strict_cuts = set()
+        for attempt in range(1, PROOF_ATTEMPTS + 1):
+            patch = build_patch(base, revision, options.prefix, cut_patterns, frozenset(strict_endpoints),
+                                frozenset(strict_cuts))
+            if options.resynthesize:
+                patch = resynthesize(patch, library, options.liberty, f"{work}/attempt{attempt}",
+                                     options.resynthesis_script or list(RESYNTHESIS_SCRIPTS))
+                check_loops(base, patch["drivers"], patch["gates"])
+            failed = prove_patch(base, revision, patch, gate_liberty(base, options.liberty), f"{work}/proof{attempt}")
+            patch["summary"]["proof_attempts"] = attempt
+            patch["summary"]["strict_endpoints"] = len(strict_endpoints)
+            patch["summary"]["strict_cut_points"] = len(strict_cuts)
+            if not failed:
+                break
+            for key in failed:
+                print(f"attempt {attempt}: not proved: {' '.join(key)}")
+            # The next attempt reuses base nets by structure only in each unproved endpoint's cone and in the cones
+            # of the cut points that the revision's logic of those endpoints reads
+            strict_endpoints |= set(failed)
+            strict_cuts |= cut_names_read(revision, strict_endpoints)
+        else:
+            raise PatchError(f"{len(failed)} points unproved after {PROOF_ATTEMPTS} attempts (see {work})")
     except PatchError as error:
         sys.exit(f"eco_diff: {error}")
     with open(options.output, "w") as stream:
