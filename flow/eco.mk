@@ -31,7 +31,7 @@ $1_ORFS := $(CURDIR)/$(ECO_BUILD)/$1/orfs
 $1_ORFS_NETLIST := $(CURDIR)/$(ECO_BUILD)/$1/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 $1_FINAL := $(ECO_BUILD)/$1/final
 
-.PHONY: $1-rtl $1-synth $1-patch $1-route $1-finish $1 $1-gds $1-views $1-checks
+.PHONY: $1-rtl $1-synth $1-patch $1-route $1-settle $1-finish $1 $1-gds $1-views $1-checks
 
 # PATCHED SOURCES
 # The frozen sources are copied and patched in the copy, and a patch that does not apply stops the stage
@@ -82,15 +82,25 @@ $1-route: $1-patch $$($1_START_FINAL_TARGET)
 	  ANTENNA_REPORT=$$($1_BUILD)/antennas.rpt \
 	  $$(ECO_APPLY_STAGE) $$($1_BUILD)/route.stamp --log $$($1_BUILD)/route.log \
 	  --inputs $$($1_START_FINAL)/ufa.odb $$($1_START_FINAL)/ufa_slow.spef $$($1_START_FINAL)/ufa_fast.spef \
-	    $$($1_BUILD)/patch.json flow/scripts/eco_apply.tcl flow/scripts/eco_round.tcl flow/scripts/open_nets.tcl flow/scripts/router_markers.tcl flow/scripts/wire_reopen.tcl flow/scripts/settle_routing.tcl $$(BACK_COMMON) $$(CONSTRAINTS) \
+	    $$($1_BUILD)/patch.json flow/scripts/eco_apply.tcl flow/scripts/eco_round.tcl flow/scripts/open_nets.tcl flow/scripts/router_markers.tcl flow/scripts/wire_reopen.tcl $$(BACK_COMMON) $$(CONSTRAINTS) \
 	  --outputs $$($1_BUILD)/route.odb $$($1_BUILD)/scan_chains.txt \
 	  -- $$(OPENROAD) flow/scripts/eco_apply.tcl
 
+# SETTLED ROUTE
+# Antennas, and the open nets and markers that their repair leaves, in a process of its own
+$1-settle: $1-route
+	INPUT_DB=$$($1_BUILD)/route.odb STAGE_DB=$$($1_BUILD)/settle.odb START_DRC_REPORT=$$($1_BUILD)/route_drc.rpt \
+	  ROUTE_DRC_REPORT=$$($1_BUILD)/settle_drc.rpt ANTENNA_REPORT=$$($1_BUILD)/antennas.rpt \
+	  $$(BACK_STAGE) $$($1_BUILD)/settle.stamp --log $$($1_BUILD)/settle.log \
+	  --inputs $$($1_BUILD)/route.odb $$($1_BUILD)/route_drc.rpt flow/scripts/eco_settle.tcl flow/scripts/settle_routing.tcl \
+	    flow/scripts/wire_reopen.tcl flow/scripts/router_markers.tcl flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl $$(TCL_COMMON) \
+	  --outputs $$($1_BUILD)/settle.odb -- $$(OPENROAD) flow/scripts/eco_settle.tcl
+
 # FINAL DATABASE AND VIEWS
-$1-finish: $1-route
-	INPUT_DB=$$($1_BUILD)/route.odb STAGE_DB=$$($1_FINAL)/ufa.odb \
+$1-finish: $1-settle
+	INPUT_DB=$$($1_BUILD)/settle.odb STAGE_DB=$$($1_FINAL)/ufa.odb \
 	  $$(BACK_STAGE) $$($1_BUILD)/finish.stamp --log $$($1_BUILD)/finish.log \
-	  --inputs $$($1_BUILD)/route.odb flow/scripts/finish.tcl $$(BACK_COMMON) $$(CONSTRAINTS) \
+	  --inputs $$($1_BUILD)/settle.odb flow/scripts/finish.tcl $$(BACK_COMMON) $$(CONSTRAINTS) \
 	  --outputs $$($1_FINAL)/ufa.odb $$($1_FINAL)/ufa.def $$($1_FINAL)/ufa.v $$($1_FINAL)/ufa.lef \
 	    $$($1_FINAL)/ufa_func.sdc $$($1_FINAL)/ufa.spef $$($1_FINAL)/ufa_slow.spef $$($1_FINAL)/ufa_fast.spef \
 	  -- $$(OPENROAD) flow/scripts/finish.tcl

@@ -736,21 +736,9 @@ detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose
 route_open_nets $::env(ROUTE_DRC_REPORT)
 route_marker_nets $::env(ROUTE_DRC_REPORT)
 route_open_nets $::env(ROUTE_DRC_REPORT)
-set antenna_rounds [antenna_passes $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)]
-puts "Antenna rounds: $antenna_rounds"
-# Nets still open and markers still standing are left to sign-off's parasitics, routing, DRC and LVS checks,
-# which fail on them
-source $::env(FLOW_SCRIPTS)/settle_routing.tcl
-lassign [settle_routing $::env(ROUTE_DRC_REPORT) $::env(ANTENNA_REPORT)] antennas left markers
-if {$antennas > 0} {
-    puts "ANTENNA NETS LEFT: $antennas"
-}
-if {$left > 0} {
-    puts "OPEN NETS LEFT: $left"
-}
-if {$markers > 0} {
-    puts "ROUTER MARKERS LEFT: $markers"
-}
+# Antennas are repaired in a stage of their own (eco_settle.tcl), which reads this database afresh: in this
+# process, after the patch had created 672 cells and swept 506, repair_antennas crashed in its diode placement
+# (run release_eco1, attempt 7)
 
 # SCAN CHAIN FILE
 set file [open $::env(SCAN_CHAINS) w]
@@ -802,7 +790,8 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "ECO DISTURBANCE cells added $added, removed $gone, moved $moved, resized $resized, nets with changed wiring $rerouted"
+puts "ECO DISTURBANCE before antenna repair: cells added $added, removed $gone, moved $moved, resized $resized,\
+    nets with changed wiring $rerouted"
 
 # Written before extraction, which drops the router's patches
 write_db $::env(STAGE_DB)
