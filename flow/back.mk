@@ -50,7 +50,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle polish polish2 finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle polish polish2 polish3 finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -165,11 +165,22 @@ polish2: polish
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/polish2.odb -- $(OPENROAD) flow/scripts/polish.tcl
 
+# THIRD POLISH ROUND
+# The second round left 4 setup endpoints (-0.266 ns), 3 SRAM data inputs over slew and 3 SRAM data outputs over
+# load at slow (run polish_pass, round 2), each on a net that its own edits changed
+polish3: polish2
+	INPUT_DB=$(FLOW_BUILD)/polish2.odb STAGE_DB=$(FLOW_BUILD)/polish3.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish3_congestion.rpt \
+	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish3_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish3_antennas.rpt \
+	  $(POLISH_STAGE) $(FLOW_BUILD)/polish3.stamp --log $(FLOW_BUILD)/polish3.log \
+	  --inputs $(FLOW_BUILD)/polish2.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --outputs $(FLOW_BUILD)/polish3.odb -- $(OPENROAD) flow/scripts/polish.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: polish2
-	INPUT_DB=$(FLOW_BUILD)/polish2.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: polish3
+	INPUT_DB=$(FLOW_BUILD)/polish3.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/polish2.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/polish3.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl

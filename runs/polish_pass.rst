@@ -146,6 +146,44 @@ case fails); ``make scan-shift-final``: PASS, 8 chains, 4 loads of 1,010
 shifts, 0 errors; ``make idle-power``: PASS, 7.5% (idle 4.119 mW, load
 55.200 mW; swapped windows fail).
 
+Round 2
+-------
+
+The same stage run again on the first round's result (``make polish2``,
+commit 966d446, eight threads), so that it reads its own extraction: the
+first round had judged its edits on placement estimates. It found one leaf
+with far sinks (5 clock buffers), 1 SRAM data input over slew and 6 drivers
+over load (a write-data register and five SRAM data outputs, each given a
+buffer beside the driver); ``repair_design`` with its 20% margin inserted
+18 buffers, ``repair_timing`` resized 7 cells, removed 1 buffer and
+inserted 2 (setup -0.624 to +0.101 ns on the stage's estimate), and hold
+repair inserted 46 buffers. 111 cells added, 7 moved or resized, 4,231
+nets with changed wiring; routing settled in two antenna passes (28 and 6
+diodes) with 0 antenna nets, 0 open nets and 0 markers. 40 minutes.
+
+Sign-off of its final layout (``signoff run signoff/ufa.toml -j 6
+--record``, runs/signoff.csv): SIGNOFF OPEN, 27 groups pass (DRC, LVS,
+routing, antenna, IR, power 19.28 mW, gatesim 22/22, equiv, rtl, mutants,
+clocks among them); open:
+
+- ``slack``: setup -0.266 ns at slow on 4 of 15,327 endpoints (0.485 ns in
+  all), worst ``retransmit.ack_pipe.candidate_index[0]_reg`` to
+  ``retransmit.rtdesc_address[3]_reg``: the launch clock arrives 0.92 ns
+  after the capture clock (the retransmit gate's subtree, the clock tree
+  miss below), and the flop's Q net, rerouted by the round (its wire 12% longer than
+  after round 1, own probe of both databases), drives 168 fF at 1.06 ns
+  slew. Hold passes at every corner.
+- ``electrical``: 3 SRAM data inputs over slew at slow (``fb0`` and ``fb2``
+  ``A_DIN[27]``, 0.715 and 0.685 ns against 0.595; ``fb0.macro/A_DIN[19]``
+  also over at typical and fast) and 3 SRAM data outputs over load
+  (``fb2.macro/B_DOUT[26]`` 72.4 fF, ``B_DOUT[22]`` 67.6 fF,
+  ``rtdesc.macro/A_DOUT[5]`` against 64 fF). None of them missed before the
+  round; each is a net that its own edits changed.
+
+Each round mends what it reads and leaves fewer and smaller misses on the
+nets that it changed: setup -0.624 to -0.266 ns, 13 to 4 endpoints, slew
+and load 7 to 6 pins. A third round (``make polish3``) followed.
+
 Clock tree
 ----------
 

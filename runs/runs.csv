@@ -76,3 +76,7 @@ polish_pass,f2eea39,back checks,,,,,,,"scan shift on the final netlist PASS (8 c
 release_eco1,b93dacd,revision ECO (attempt 5),0.012,,0.043,,0,,"on the polished base: 0 violations, antenna nets 21/4/0, 0 open; 582 added (diodes included), 295 removed, 1 moved, 4 resized; 5,797 nets rewired; over the 300 limit"
 release_eco1,b93dacd,signoff ufa_eco1 (attempt 5),-13.708,-338,,,0,,"SIGNOFF FAIL: 22 pass (frozen, drc, lvs, routing, antenna, clocks, bench 15/15); equiv and rtl differ on 7 registers, gatesim 16/22, power and ir not run (workload fails), slack, electrical (24 slew, 4 load, 28 fanout), cells_disturbed 545"
 release_eco1,3afcb71,revision ECO (attempt 6),-1.345,,0.043,,0,,"changed nets estimated alone: -10.112 after the patch, -1.345 after repair; 716 added, 13 moved, 21 resized; settled clean; extracted setup -2.938 ns at slow (own report); not signed off"
+polish_pass,966d446,polish round 2,0.101,,0.100,,0,,"on its own extraction (estimate after repair): 5 clock buffers, 7 slew/load buffers, 18 repair_design buffers, 7 resized, 46 hold buffers; 111 added, 7 moved or resized; settled 0 antenna (28 and 6 diodes), 0 open, 0 markers"
+polish_pass,966d446,signoff ufa (round 2),-0.266,-0.485,0.052,,0,,"SIGNOFF OPEN: 27 pass (drc, lvs, routing, antenna, ir, power 19.28 mW, gatesim 22/22, equiv, rtl, mutants, clocks); open: slack (4 endpoints), electrical (3 SRAM A_DIN slew, 3 SRAM DOUT load)"
+release_eco1,966d446,ECO patch (attempt 7),,,,,,,"whole-patch proof at 16,637 points: attempt 1 (the method of attempt 5) leaves 7 unproved (the 7 registers of sign-off equiv), attempt 2 proves it with 665 gates and 7 flops; the copy with one endpoint inverted fails the proof"
+release_eco2,966d446,ECO patch (attempt 2),,,,,,,"against the base netlist with ECO 1 applied: attempt 1 leaves 1 unproved (the revision read-back bit), attempt 2 proves it with 131 gates; the copy with one endpoint inverted fails the proof"
