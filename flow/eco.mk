@@ -87,12 +87,13 @@ $1-route: $1-patch $$($1_START_FINAL_TARGET)
 	  -- $$(OPENROAD) flow/scripts/eco_apply.tcl
 
 # SETTLED ROUTE
-# Antennas, and the open nets and markers that their repair leaves, in a process of its own
+# Antennas, and the open nets and markers that their repair leaves, with the diode numbering closed first
 $1-settle: $1-route
 	INPUT_DB=$$($1_BUILD)/route.odb STAGE_DB=$$($1_BUILD)/settle.odb START_DRC_REPORT=$$($1_BUILD)/route_drc.rpt \
 	  ROUTE_DRC_REPORT=$$($1_BUILD)/settle_drc.rpt ANTENNA_REPORT=$$($1_BUILD)/antennas.rpt \
 	  $$(BACK_STAGE) $$($1_BUILD)/settle.stamp --log $$($1_BUILD)/settle.log \
-	  --inputs $$($1_BUILD)/route.odb $$($1_BUILD)/route_drc.rpt flow/scripts/eco_settle.tcl flow/scripts/settle_routing.tcl \
+	  --inputs $$($1_BUILD)/route.odb $$($1_BUILD)/route_drc.rpt flow/scripts/eco_settle.tcl flow/scripts/diode_names.tcl \
+	    flow/scripts/settle_routing.tcl \
 	    flow/scripts/wire_reopen.tcl flow/scripts/router_markers.tcl flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl $$(TCL_COMMON) \
 	  --outputs $$($1_BUILD)/settle.odb -- $$(OPENROAD) flow/scripts/eco_settle.tcl
 
