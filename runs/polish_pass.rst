@@ -182,7 +182,31 @@ clocks among them); open:
 
 Each round mends what it reads and leaves fewer and smaller misses on the
 nets that it changed: setup -0.624 to -0.266 ns, 13 to 4 endpoints, slew
-and load 7 to 6 pins. A third round (``make polish3``) followed.
+and load 7 to 6 pins.
+
+Round 3 (probe)
+---------------
+
+The same stage once more on round 2's result (``make polish3``, commit
+530c775, eight threads). Its log was cut short at 23:37 by a second copy of
+the stage that a make call on a revision started by mistake (the base's
+``finish`` then depended on ``polish3``); that copy was stopped at once and
+the first ran on. Lines read before the cut: it buffered the 3 SRAM data
+inputs and the 3 SRAM data outputs that sign-off had named, setup read
++0.063 ns after ``repair_timing`` on its estimate, hold +0.135 / +0.100 ns
+after hold repair; at the end 101 cells added, 2 moved or resized, 3,248
+nets with changed wiring, settled in three antenna passes (37, 21, 3
+diodes) with 0 antenna nets, 0 open nets and 0 markers.
+
+Own report on its extraction (``finish.tcl`` into a scratch folder, then
+both corners in one session, so the fast figures stand only as a probe):
+setup -0.090 ns at slow on 2 endpoints (``retransmit.rtdesc_address[3]``,
+``retransmit.entry[1].status[1]``), no hold miss, no slew pin and 1 load
+pin (``fb3.macro/B_DOUT[25]``, 70 fF against 64). Over three rounds the
+misses fall from -0.624 ns on 13 endpoints and 7 pins to -0.090 ns on 2
+endpoints and 1 pin. It was not taken into the chain and not signed off:
+the revisions of this session were built on round 2's final database, and
+the base must stay their start until they are built again.
 
 Clock tree
 ----------

@@ -207,3 +207,38 @@ at slow: setup -2.938 ns, worst ``packer.qw_nonempty[1]_reg`` to
 ``packer.u_select.eval_length[4]_reg`` (against -13.708 ns in attempt 5).
 Its function is that of attempt 5 (the same patch and mapping), so its
 equivalence would fail the same way; it was not signed off.
+
+Attempt 7: patches proved whole, on the second polish round
+-----------------------------------------------------------
+
+Scripts of commits 966d446 to c5e0e18, eight threads, on the base of run
+``polish_pass`` round 2.
+
+Patches (``make ufa_eco2-patch``): the start netlist as patched is now
+proved against the revision's netlist at 16,637 points (flow/eco_diff.py).
+ECO 1: the first attempt, the method of attempt 5, leaves 7 points
+unproved, the 7 registers on which sign-off's equivalence failed attempt 5
+(the patch of attempt 5, given alone to ``eco_diff.py --prove``, fails on
+the same 7); the second attempt, with the revision's logic in those points'
+cones and in the cut cones they read, is proved: 665 gates and 7 flops.
+ECO 2, taken against the base netlist with ECO 1's patch applied: the first
+attempt leaves ``cdc_read_data[1]`` unproved (the revision number read
+back), the second is proved with 131 gates. Each stage's copy with one
+endpoint inverted fails the proof, as it must. Each proof takes about 3.5
+minutes in four parts side by side.
+
+ECO 1 route (``make ufa_eco1-gds``): after the patch (672 cells created,
+506 swept) setup read -11.118 ns at slow on the stage's estimate, -6.661 ns
+after ``repair_design`` and -0.286 ns after ``repair_timing`` (the base
+started at -0.266 ns on its extraction); routing went to 0 open nets and 0
+markers; 794 cells added, 6 moved, 13 resized, 507 removed and 7,373 nets
+with changed wiring before antenna repair. The antenna pass then crashed
+inside ``repair_antennas`` (a segmentation fault in its diode placement),
+once in the stage's process and again when the routed database was read
+afresh by a settle stage of its own. Cause, as read in the tool's source
+and borne out by the fix: ``repair_antennas`` names its
+diodes ``ANTENNA_<n>`` from a counter that starts at the first free ``n``
+and counts on without looking; the sweep had taken one diode on a dead net,
+so a later name was taken and the tool read the instance that it failed to
+create. The settle stage now closes such gaps first (flow/scripts/
+diode_names.tcl: 413 diodes, 1 renamed), and the antenna passes ran.
