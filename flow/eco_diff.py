@@ -1435,12 +1435,68 @@ def apply_patch(netlist, patch):
         if "port" in endpoint:
             raise PatchError(f"the start patch drives port {endpoint['port']} anew, which a start netlist cannot take")
         reconnected.append((endpoint["cell"], endpoint["pin"], net(record["source"])))
+    dropped = [cells[cell][1][pin] for cell, pin, _ in reconnected]
     for cell, pin, bit in reconnected:
         cells[cell][1][pin] = bit
+    old_drivers = []
     for index, record in enumerate(patch["drivers"]):
         cells[record["driver"]["cell"]][1][record["driver"]["pin"]] = f"{prefix}_cut_{index}"
+        old_drivers.append(record["driver"]["cell"])
     netlist.path = f"{netlist.path} with {prefix}"
     netlist.index()
+    sweep(netlist, old_drivers, dropped)
+
+
+# The routed stage sweeps the old drivers of cut points, then every gate left without a load, from the nets that
+# reconnected endpoints dropped and the inputs of each gate it removes; registers, clock gates, macros, gates on
+# clock paths and gates that drive a port stay. The start netlist loses the same gates, so that a later patch reads
+# only cells that the database still holds.
+def sweep(netlist, old_drivers, dropped):
+    _, clock_nets = clock_structure(netlist)
+    ports = {bit for _, bit in netlist.output_bits()}
+
+    def sweepable(name):
+        if name not in netlist.cells or netlist.kind(name) != "gate":
+            return False
+        master, pins = netlist.cells[name]
+        for pin, bit in pins.items():
+            bit = netlist.resolve(bit)
+            if netlist.direction(master, pin) == "output" and (bit in clock_nets or bit in ports
+                                                               or netlist.loads.get(bit)):
+                return False
+        return True
+
+    def remove(name):
+        master, pins = netlist.cells.pop(name)
+        inputs = []
+        for pin, bit in pins.items():
+            bit = netlist.resolve(bit)
+            if netlist.direction(master, pin) == "output":
+                netlist.driver.pop(bit, None)
+            else:
+                netlist.loads[bit] = [load for load in netlist.loads[bit] if load[0] != name]
+                inputs.append(bit)
+        return inputs
+
+    candidates = []
+    removed = 0
+    for name in old_drivers:
+        if sweepable(name):
+            candidates += remove(name)
+            removed += 1
+    candidates += [netlist.resolve(bit) for bit in dropped]
+    while candidates:
+        following = []
+        for bit in sorted(set(candidates)):
+            if netlist.loads.get(bit) or bit.startswith("1'"):
+                continue
+            driver = netlist.driver.get(bit)
+            if driver is None or driver[0] == "port" or not sweepable(driver[0]):
+                continue
+            following += remove(driver[0])
+            removed += 1
+        candidates = following
+    print(f"start patch applied to {netlist.path}: {removed} gates swept")
 
 
 # PROOF OF THE PATCH
