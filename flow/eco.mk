@@ -31,7 +31,7 @@ $1_ORFS := $(CURDIR)/$(ECO_BUILD)/$1/orfs
 $1_ORFS_NETLIST := $(CURDIR)/$(ECO_BUILD)/$1/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 $1_FINAL := $(ECO_BUILD)/$1/final
 
-.PHONY: $1-rtl $1-synth $1-patch $1-route $1-settle $1-finish $1 $1-gds $1-views $1-checks
+.PHONY: $1-rtl $1-synth $1-patch $1-route $1-settle $1-polish $1-finish $1 $1-gds $1-views $1-checks
 
 # PATCHED SOURCES
 # The frozen sources are copied and patched in the copy, and a patch that does not apply stops the stage
@@ -96,6 +96,18 @@ $1-settle: $1-route
 	    flow/scripts/settle_routing.tcl \
 	    flow/scripts/wire_reopen.tcl flow/scripts/router_markers.tcl flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl $$(TCL_COMMON) \
 	  --outputs $$($1_BUILD)/settle.odb -- $$(OPENROAD) flow/scripts/eco_settle.tcl
+
+# POLISHED ROUTE (probe, outside the chain)
+# The base's polish stage on the settled revision: the ECO stage judges its changed nets on placement estimates,
+# and ECO 1's layout read -0.286 ns there and -2.058 ns on its extraction (run release_eco1, attempt 7)
+$1-polish: $1-settle
+	INPUT_DB=$$($1_BUILD)/settle.odb STAGE_DB=$$($1_BUILD)/polish.odb CONGESTION_REPORT=$$($1_BUILD)/polish_congestion.rpt \
+	  ROUTE_DRC_REPORT=$$($1_BUILD)/polish_drc.rpt ANTENNA_REPORT=$$($1_BUILD)/polish_antennas.rpt \
+	  $$(POLISH_STAGE) $$($1_BUILD)/polish.stamp --log $$($1_BUILD)/polish.log \
+	  --inputs $$($1_BUILD)/settle.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl \
+	    $$(BACK_COMMON) $$(CONSTRAINTS) \
+	  --outputs $$($1_BUILD)/polish.odb -- $$(OPENROAD) flow/scripts/polish.tcl
 
 # FINAL DATABASE AND VIEWS
 $1-finish: $1-settle
