@@ -30,16 +30,17 @@ ufa_eco1,bench_idle_start_ns,235401
 ufa_eco1,bench_load_end_ns,235053
 ufa_eco1,bench_load_start_ns,176442
 ufa_eco1,bench_window_fragments,64
-ufa_eco1,cell_area_um2,1.00928e+06
-ufa_eco1,cells_disturbed,545
+ufa_eco1,cell_area_um2,1.01217e+06
+ufa_eco1,cells_disturbed,800
 ufa_eco1,core_area_um2,3.70887e+06
 ufa_eco1,die_area_um2,3.79318e+06
-ufa_eco1,excepted_endpoints,4942
+ufa_eco1,excepted_endpoints,4954
 ufa_eco1,exceptions,16
-ufa_eco1,hold_slack_ns,0.033237
+ufa_eco1,hold_slack_ns,0.057303
 ufa_eco1,max_delays_ns,8.695
 ufa_eco1,period_ns,8.695
-ufa_eco1,setup_slack_ns,-13.7078
+ufa_eco1,power_mw,19.3512
+ufa_eco1,setup_slack_ns,-2.05825
 ufa_eco1,synth_cells,48865
-ufa_eco1,timed_endpoints,35061
-ufa_eco1,wire_length_um,3.67338e+06
+ufa_eco1,timed_endpoints,35067
+ufa_eco1,wire_length_um,3.70089e+06
