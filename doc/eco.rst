@@ -467,8 +467,9 @@ scripts stay as they are.
    stage. The stage then inverts one reconnected endpoint of the proved patch
    (``tests/cases/break_patch.py``) and the proof must name unproved points
    on it. ECO 2 starts from the base's netlist with ECO 1's patch applied
-   under the names that ECO 1's routed stage gives its cells, so that its
-   patch names cells that ``ufa_eco1``'s database holds. The result is a list
+   under the names that ECO 1's routed stage gives its cells, and with the
+   gates swept that that stage sweeps, so that its patch names only cells
+   that ``ufa_eco1``'s database holds. The result is a list
    of gates, registers and cut points in ``patch.json``.
 4. ``ufa_eco1-route`` (``flow/scripts/eco_apply.tcl``): the patch is mapped
    into the routed database by readable edits, cells found by name: new
@@ -478,9 +479,9 @@ scripts stay as they are.
    chain of their nearest flop. Repairs run only where the patch leaves a
    miss that the start did not have. New and resized cells are legalized with
    every other cell locked; wires are removed only on changed nets and on
-   nets whose lower-layer guide covers a new cell; detailed routing, marker,
-   open-net and antenna passes follow, and the database is written before
-   any extraction. On a final database the nets carry no guides, so the
+   nets whose lower-layer guide covers a new cell; detailed routing, marker
+   and open-net passes follow, and the database is written before any
+   extraction. On a final database the nets carry no guides, so the
    guide test finds no net over the new cells and routing does not converge
    (runs/release_revisions.rst). The stage now decides from the nets' wire
    shapes (``wire_reopen.tcl``): the nets whose Metal1 or Metal2 wires lie
@@ -489,8 +490,17 @@ scripts stay as they are.
    guides, and every kept net loses its guide after it. On the release base
    that routed ECO 1 to 0 router violations, 0 antenna nets and 0 open nets
    (attempt 4).
-5. ``ufa_eco1-finish`` and ``ufa_eco1-gds``: fill, netlist, abstract, SPEF
-   and GDS as the base's.
+5. ``ufa_eco1-settle`` (``flow/scripts/eco_settle.tcl``): antenna passes,
+   and the open nets and markers that their repair leaves. The sweep of
+   step 4 takes the diodes on dead nets, which leaves gaps in the
+   ``ANTENNA_<n>`` numbering, and ``repair_antennas`` crashes on a gap (its
+   name counter counts on from the first free number without looking);
+   the stage first renames the highest diodes down into the gaps
+   (``diode_names.tcl``; one diode in each revision of attempt 7).
+6. ``ufa_eco1-finish`` and ``ufa_eco1-gds``: fill, netlist, abstract, SPEF
+   and GDS as the base's. ``ufa_eco1-polish``, the base's polish stage on
+   the settled revision, is defined outside the chain; a probe of it on
+   ECO 1 did not close setup (runs/release_revisions.rst, attempt 7).
 
 Frozen and disturbance
 ----------------------
@@ -531,7 +541,9 @@ The ECO 1 patch of attempt 5 created 537 cells and swept 295 start cells;
 with its repairs, 545 cells were added and 4 moved before routing. The
 rule itself is a small counter and a compare, but synthesis spread the new
 queue choice through the selector's length, offset and frame-ID logic, and
-every gate on a changed cone is new. The proved patch needs 665 gates: the
+every gate on a changed cone is new. ECO 2's proved patch has 160 gates
+and no flop (run ``release_eco2``, attempt 2). The proved ECO 1 patch needs
+665 gates: the
 7 points that simulation matched wrongly (the revision register's read-back
 bit and the new turn logic) lie below 1,565 public nets of the selector and
 register file, whose cut cones then reuse start nets by structure only.

@@ -242,3 +242,29 @@ and counts on without looking; the sweep had taken one diode on a dead net,
 so a later name was taken and the tool read the instance that it failed to
 create. The settle stage now closes such gaps first (flow/scripts/
 diode_names.tcl: 413 diodes, 1 renamed), and the antenna passes ran.
+
+Fill, netlist and extraction (``ufa_eco1-finish``), then ``signoff run
+signoff/ufa_eco1.toml -j 6 --record``: SIGNOFF FAIL, 22 groups pass, among
+them frozen (6 of 6 against the base's final database), DRC, LVS, routing,
+antenna, clocks and bench (15 of 15). The groups equiv, rtl, gatesim,
+power and ir failed only because their pending rows from attempt 5 no
+longer had anything to cover: the final netlist is equal to the patched
+RTL and to its synthesis, the gate-level bench passes 22 of 22, power over
+the workload is 19.35 mW and IR drop passes. The rows are removed. Open:
+
+- ``slack``: setup -2.058 ns at slow on 35 endpoints (20.45 ns in all),
+  worst ``packer.qw_nonempty[3]_reg`` to
+  ``packer.u_select.eval_length[4]_reg``: 30 levels of the patch's gates,
+  mapped for area, with weak cells on long wires (``ufa_eco1_logic_335``,
+  an ``o21ai_1``, drives 85 fF in 1.08 ns; ``ufa_eco1_logic_575`` 72 fF in
+  0.91 ns). The stage read -0.286 ns on placement estimates.
+- ``electrical``: 18 slew and 6 load pins at slow.
+- ``goals``: ``cells_disturbed`` 800.
+
+A probe of the polish stage on this revision's settled database (scripts
+of commit 57cfca0, four threads, scratch folder): setup -2.058 ns on its
+extraction, 0 slew and 0 load pins after its buffers, and -1.288 ns after
+``repair_timing`` on its estimate, so a polish round does not close it. The
+miss is in the patch's depth and placement: a mapping for delay (the
+``default`` script gave 732 gates against 663) and placement of the new
+cells by the placer rather than at centroids are the next attempts.

@@ -85,6 +85,8 @@ def main():
                                                                    str(work / "clock_gate.v")]
     sources += [str(m) for m in macros] + [str(work / "power_top.sv")]
     includes = [f"-I{Path(d).resolve()}" for d in bench.get("inc", [])]
+    # The bench's defines, as its own runs take them (a revision's bench needs REVISION)
+    includes += [f"+define+{name}" for name in bench.get("defines", [])]
     build = ["verilator", "--binary", "--timing", "--trace-vcd", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-O1", "--threads", "1", "-j", args.threads, "--top-module", "power_top", "-Mdir", str(work / "obj"),
              "-o", "power_sim"] + includes + sources
