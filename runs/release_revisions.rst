@@ -268,3 +268,21 @@ extraction, 0 slew and 0 load pins after its buffers, and -1.288 ns after
 miss is in the patch's depth and placement: a mapping for delay (the
 ``default`` script gave 732 gates against 663) and placement of the new
 cells by the placer rather than at centroids are the next attempts.
+
+``ufa_eco2``, attempt 2
+-----------------------
+
+Attempt 1 (session before) stopped at once: its patch named a cell of ECO
+1's own synthesized netlist. Attempt 2, scripts of commit 5ab3bc9, eight
+threads, on ``ufa_eco1`` attempt 7. The patch is taken against the base
+netlist with ECO 1's patch applied and the gates that ECO 1's stage swept
+removed (561): a first try without that sweep named ``_51642_``, a gate
+that ECO 1's stage had removed, and stopped. The proof left
+``cdc_read_data[0]`` and ``[1]`` unproved at the first attempt and proved
+the second: 160 gates, no flop. The start, ECO 1's layout, read -2.058 ns
+setup on its extraction with 18 slew and 6 load pins; after the patch the
+stage read -2.416 ns, and -1.302 ns after its repairs, which mend what ECO
+1 left as much as what ECO 2 adds: 323 cells added, 48 moved, 67 resized,
+76 removed and 6,366 nets with changed wiring before antenna repair. The
+settle stage renamed 1 diode into a gap of 466 and added 57 diodes in
+three passes; 0 antenna nets, 0 open nets, 0 markers.

@@ -80,3 +80,11 @@ polish_pass,966d446,polish round 2,0.101,,0.100,,0,,"on its own extraction (esti
 polish_pass,966d446,signoff ufa (round 2),-0.266,-0.485,0.052,,0,,"SIGNOFF OPEN: 27 pass (drc, lvs, routing, antenna, ir, power 19.28 mW, gatesim 22/22, equiv, rtl, mutants, clocks); open: slack (4 endpoints), electrical (3 SRAM A_DIN slew, 3 SRAM DOUT load)"
 release_eco1,966d446,ECO patch (attempt 7),,,,,,,"whole-patch proof at 16,637 points: attempt 1 (the method of attempt 5) leaves 7 unproved (the 7 registers of sign-off equiv), attempt 2 proves it with 665 gates and 7 flops; the copy with one endpoint inverted fails the proof"
 release_eco2,966d446,ECO patch (attempt 2),,,,,,,"against the base netlist with ECO 1 applied: attempt 1 leaves 1 unproved (the revision read-back bit), attempt 2 proves it with 131 gates; the copy with one endpoint inverted fails the proof"
+release_eco1,2e8f26f,revision ECO (attempt 7),-0.286,,0.109,,0,,"proved patch (665 gates, 7 flops) on the round-2 base: 672 created, 506 swept; -11.118 after the patch, -0.286 after repair (estimate); 794 added, 6 moved before antennas; antenna pass crashed on a diode-name gap"
+release_eco1,c5e0e18,revision settle (attempt 7),,,,,0,,"diode numbering closed (413 diodes, 1 renamed); antenna passes 43/8/3 diodes; 0 antenna, 0 open, 0 markers; 54 diodes added"
+release_eco1,c5e0e18,signoff ufa_eco1 (attempt 7),-2.058,-20.45,0.057,,0,,"SIGNOFF FAIL: 22 pass (frozen 6/6, drc, lvs, routing, antenna, clocks, bench); equiv, rtl, gatesim 22/22, power 19.35 mW and ir pass but failed on stale pending rows; open: slack (35 endpoints), electrical (18 slew, 6 load), cells_disturbed 800"
+release_eco1,57cfca0,polish probe (attempt 7),-1.288,,0.100,,,,"polish stage on the settled ECO 1, four threads, scratch folder: -2.058 on extraction, 0 slew/load after its buffers, -1.288 after repair_timing (estimate)"
+release_eco1,f18f303,revision checks (attempt 7),,,,,,,"scan shift PASS (8 chains, 0 errors); clock tree FAIL 3.296/1.071; TopMetal2 PASS (0 of 536,445); xcheck PASS; idle power PASS 7.4% (idle 4.129, load 55.500 mW)"
+release_eco2,5ab3bc9,revision ECO (attempt 2),-1.302,,0.145,,0,,"on ufa_eco1 attempt 7 (start -2.058 extracted): 160 gates; -2.416 after the patch, -1.302 after repair (estimate); 323 added, 48 moved, 67 resized, 76 removed before antennas; settle 57 diodes, 0 antenna, 0 open, 0 markers"
+polish_pass,530c775,polish round 3 (probe),-0.090,,,,0,,"round 3 on round 2, outside the chain: own report on its extraction (both corners in one session): setup -0.090 on 2 endpoints, 0 slew, 1 load pin; 101 added, 2 moved or resized; settled 0/0/0"
+polish_pass,f18f303,back checks (round 2),,,,,,,"clock tree FAIL 3.168/0.978; scan shift final PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 528,133; strap case fails); idle power PASS 7.4% (idle 4.119, load 55.300 mW; swapped windows fail)"
