@@ -15,21 +15,21 @@ buffer (four 2P 512x32), the retransmit store (two 1P 512x64), its descriptors
 
 ![Final layout](doc/img/ufa_final.png)
 
-The picture is the final layout of the base, run `polish_pass` (commit
-f2eea39): frame buffer column west of centre with channels A and B, the
-retransmit column east with channel C between `rt0` and `rt1`, `rtdesc`
-north, `prof` south. The bands behind the macros' backs, under placement
-blockages, hold only fill. doc/img/ufa_clock.png shows the routed clock nets
-of the same layout. Both are drawn by scripts/layout_picture.py and
-scripts/clock_picture.py.
+The picture is the final layout of the base, run `polish_pass` round 2
+(scripts of commit 966d446): frame buffer column west of centre with
+channels A and B, the retransmit column east with channel C between `rt0`
+and `rt1`, `rtdesc` north, `prof` south. The bands behind the macros'
+backs, under placement blockages, hold only fill. doc/img/ufa_clock.png
+shows the routed clock nets of the same layout. Both are drawn by
+scripts/layout_picture.py and scripts/clock_picture.py.
 
 ## Status: release 1.0
 
 Release 1.0 is the best state after the listed misses. **No level is signed
-off.** The base's last sign-off run (run `polish_pass`, on the layout of
-commit f2eea39) leaves `ufa` open on setup and electrical under their
-pending rows; every other group passes or is not applicable. What is and is
-not met:
+off.** The base's last sign-off run (run `polish_pass` round 2, recorded at
+commit 530c775 on the layout of the scripts of commit 966d446) ends SIGNOFF
+OPEN: 27 groups pass and only setup and electrical stay open under their
+pending rows. What is and is not met:
 
 - Met at the base: function (bench on RTL and both netlists, coverage,
   mutants, equivalence of the final netlist to RTL and to synthesis),
@@ -38,27 +38,30 @@ not met:
   macros, placement, constraints; the project's TopMetal2, four-state reset
   and scan-shift checks.
 - Not met at the base (signoff/pending, each with its cause and the
-  attempts made): setup at slow (-0.624 ns on 13 endpoints), slew and load
-  at slow (1 and 6 pins), and the project's clock-tree check (insertion and
-  skew 3.173 / 0.958 ns against 2.7 / 0.6 ns).
-- Revisions: function and benches are in; the patches are only partly
-  proved (143 start-net matches of ECO 1 rest on simulation) and the ECO 1
-  layout fails equivalence on 7 registers; the routed ECO
-  of `ufa_eco1` now converges (0 router violations, 0 antenna and 0 open
-  nets on the release base), its run on the present base and everything
-  after it are listed below.
+  attempts made): setup at slow (-0.266 ns on 4 endpoints), slew and load
+  at slow (3 and 3 SRAM pins), and the project's clock-tree check (insertion
+  and skew 3.168 / 0.978 ns against 2.7 / 0.6 ns). A third polish round,
+  run as a probe outside the chain, reads -0.090 ns on 2 endpoints and 1
+  load pin on its own extraction (not signed off; runs/polish_pass.rst).
+- Revisions: each patch is now proved equal to its revision's netlist at
+  every register, macro input and port, and the `ufa_eco1` layout passes
+  sign-off's equivalence, RTL comparison, gate-level bench (22 of 22),
+  power, IR drop, frozen table, DRC and LVS; it misses setup by 2.058 ns,
+  electrical and the disturbance goal. The `ufa_eco2` layout passes the
+  same function, frozen, DRC and LVS groups and misses setup by 3.964 ns,
+  recovery by 0.079 ns, electrical and the disturbance goal.
 
 RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
 1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
 
 ### Targets of the base `ufa`
 
-Figures are from run `polish_pass` (runs/polish_pass.rst): the layout of
-run `release_pass` (the flow at commit 2b6f9e4 from an empty build folder)
-mended by the polish stage of commit f2eea39, `signoff run signoff/ufa.toml
--j 6 --record` on its final layout (runs/signoff.csv), and the project's
-checks on the same layout. A figure marked `release_pass` was not measured
-again on the polished layout.
+Figures are from run `polish_pass` round 2 (runs/polish_pass.rst): the
+layout of run `release_pass` (the flow at commit 2b6f9e4 from an empty
+build folder) mended by two rounds of the polish stage (commits f2eea39 and
+966d446), `signoff run signoff/ufa.toml -j 6 --record` on its final layout
+(runs/signoff.csv), and the project's checks on the same layout. A figure
+marked `round 1` or `release_pass` was not measured again on this layout.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -70,56 +73,57 @@ again on the polished layout.
 | final netlist against RTL and synthesis | proved | pass | rtl, equiv |
 | crossings, structure | listed schemes | pass | crossings, structure |
 | no control output unknown after reset | 0 cycles | 0 (bad case fails; on RTL, `release_pass`) | `make xcheck` |
-| cells (estimate about 31,000; locked ceiling 62,000) | 62,000 | 49,213 synthesized | size |
-| setup slack, slow, both modes | 0 ns | **-0.624 ns**, 13 of 15,327 endpoints | slack |
+| cells (estimate about 31,000; locked ceiling 62,000) | 62,000 | 49,205 synthesized | size |
+| setup slack, slow, both modes | 0 ns | **-0.266 ns**, 4 of 15,327 endpoints (-0.624 on 13 after round 1) | slack |
 | hold slack, every corner, both modes | 0 ns | met | slack |
-| slew / load, slow | Liberty and SDC | **1 / 6 pins over** (31 / 10 in `release_pass`) | electrical |
-| clock-pin slew, typical | 150 ps | met on 7,240 pins (427 ps on 15 in `release_pass`) | clocks |
-| clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.173 / 0.958 ns** (earliest `rtdesc` A_CLK 2.215 ns, latest `retransmit.ack_pipe.candidate_index[2]` 3.173 ns) | scripts/clock_tree_check.tcl |
+| slew / load, slow | Liberty and SDC | **3 / 3 SRAM pins over** (1 / 6 after round 1, 31 / 10 in `release_pass`) | electrical |
+| clock-pin slew, typical | 150 ps | met | clocks |
+| clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.168 / 0.978 ns** (earliest `rtdesc` A_CLK 2.190 ns, latest `retransmit.ack_pipe.candidate_index[2]` 3.168 ns) | scripts/clock_tree_check.tcl |
 | routing, antennas, DRC, LVS | clean, no waiver | clean: 0 router markers, 0 antenna nets, DRC and LVS pass | routing, antenna, drc, lvs |
 | static IR drop per rail | 3% | pass | ir |
-| no shape on TopMetal2 | 0 | 0 of 526,590 shapes (a strap case fails) | scripts/check_topmetal2.py |
-| scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,010 shifts (swapped chain file fails) | scripts/scan_shift_sim.py |
-| idle power over full load | at most 15% | 7.5% (idle 4.119 mW, load 55.200 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
+| power over the workload | reported | 19.28 mW | power |
+| no shape on TopMetal2 | 0 | 0 of 528,133 shapes (a strap case fails) | scripts/check_topmetal2.py |
+| scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,010 shifts (swapped chain file fails, at stitching) | scripts/scan_shift_sim.py |
+| idle power over full load | at most 15% | 7.4% (idle 4.119 mW, load 55.300 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
 
 ### Revisions `ufa_eco1` and `ufa_eco2`
 
 Each revision is an ECO on the final database of its start (`ufa` for
 `ufa_eco1`, `ufa_eco1` for `ufa_eco2`): the patched RTL is synthesized, the
-changed logic is found by comparing the two netlists (doc/eco.rst says
-which parts are proved), and it is
+changed logic is found by comparing the start's netlist with the new one,
+and the start netlist as patched is proved against the new netlist at every
+register's next state, macro input and output port (16,637 points, Yosys
+SAT in four parts). Points that simulation matched wrongly are found by
+that proof and take the new netlist's own logic in a second attempt: ECO 1
+had 7 (the 7 registers on which its earlier layout failed sign-off's
+equivalence), ECO 2 2 (the revision number read back). The patch is then
 mapped into the routed database, placed beside its logic and routed
-incrementally (doc/eco.rst, Implementation). **Neither revision has a
-finished layout yet** (runs/release_revisions.rst). The routed ECO stage
-did not converge on a final database in attempts 1 to 3: a final
-database's nets carry no global-route guides, so the stage's guide tests
-found no kept wire over new cells, and its antenna passes then left nets
-open. With every such test decided from the wires (flow/scripts/
-wire_reopen.tcl), attempt 4 routed ECO 1 on a copy of the release base to
-0 router violations, 0 antenna nets and 0 open nets. Attempt 5, the same
-stage on the polished base (run `polish_pass`), settled with 0 router
-violations, 0 antenna nets and 0 open nets (5,797 nets with changed
-wiring) and was carried to GDS, but its timing is far off: setup
--13.708 ns at slow on extraction, on a chain of 17 new gates, where the
-stage had read +0.012 ns. The stage timed the changed nets that keep their
-names on their old extraction; the fix (estimate each changed net on its
-own, then repair) is known and not yet run. `ufa_eco2` stopped at its
-start: its patch names cells of ECO 1's synthesized netlist, not of
-`ufa_eco1`'s database. Sign-off of the attempt-5 layout: 22 groups
-pass (frozen, DRC, LVS, routing among them), but its netlist differs from
-the patched RTL on 7 registers (the lower-queue turn), so the patch as
-mapped is wrong; attempt 6 (commit 3afcb71) fixes the timing reading
-(-1.345 ns before routing instead of a false +0.012) and routed clean to
--2.938 ns on extraction (own report at slow), not signed off.
+incrementally; antennas are repaired in a settle stage of their own
+(doc/eco.rst, Implementation). Both revisions of this release were built on
+the base of run `polish_pass` round 2 (run `release_eco1` attempt 7 and
+`release_eco2` attempt 2, scripts of commits 966d446 to 5ab3bc9;
+runs/release_revisions.rst).
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
-| bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | CI, `make revision-bench` |
-| patch equal to the patched RTL's synthesis | proved | **partly**: 530 gates and 7 flops, each resynthesized cone proved against the cone it replaces; 143 reused start nets and 1 cut point rest on simulation only; the layout's netlist fails sign-off equivalence on 7 registers and gate-level bench on 6 of 22 runs | 171 gates, same method, not run through sign-off | `ufa_eco1-patch`, sign-off `equiv` and `gatesim` of attempt 5 |
-| cells added plus moved | at most 300 | **583** (582 added with the antenna diodes, 1 moved, 4 resized; 295 removed) | not built | `release_eco1` attempt 5 log |
-| setup, slow, extracted (stage's estimate) | 0 ns | **-13.708 ns** (+0.012 ns) | not built | own report, `release_eco1` attempt 5 |
-| sign-off run | SIGNOFF PASS | **FAIL** (attempt 5): 22 groups pass, frozen, DRC, LVS, routing and clocks among them; equiv, rtl, gatesim, power, ir, slack, electrical and goals fail | not built | runs/release_revisions.rst |
-| project checks, views | as the base | not run | not built | |
+| bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | sign-off bench, CI |
+| patch proved against the patched RTL's synthesis | proved | proved at 16,637 points: 665 gates and 7 flops | proved at 16,637 points: 160 gates | `ufa_eco1-patch`, `ufa_eco2-patch` |
+| final netlist against patched RTL and its synthesis | proved | pass (equiv, rtl) | pass (equiv, rtl) | equiv, rtl |
+| gate-level bench, power, IR drop | pass | 22 of 22; 19.35 mW; pass | 22 of 22; 19.44 mW; pass | gatesim, power, ir |
+| frozen table against the start (ports, pins, outline, clock tree) | equal | pass, 6 of 6 | pass, 5 of 5 | frozen |
+| routing, antennas, DRC, LVS | clean, no waiver | clean | clean | routing, antenna, drc, lvs |
+| cells added plus moved | at most 300 | **800** | **375** (323 added and 48 moved before the antenna diodes; most of them repair what ECO 1 left) | goals |
+| setup, slow, extracted | 0 ns | **-2.058 ns**, 35 endpoints (stage estimate -0.286) | **-3.964 ns**, 61 endpoints (stage estimate -1.302); recovery **-0.079 ns** on 15 reset endpoints | slack |
+| slew / load, slow | Liberty and SDC | **18 / 6 pins** | **7 / 2 pins** | electrical |
+| sign-off run | SIGNOFF PASS | **FAIL**: 22 groups pass; it failed only on its stale pending rows for equiv, rtl, gatesim, power and ir (now removed); open: slack, electrical, goals | **FAIL**: 27 groups pass (equiv, rtl, gatesim, power, ir, frozen, DRC, LVS, routing among them); failed: slack, electrical, goals | runs/signoff.csv |
+| project checks | as the base | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.296 / 1.071 ns; TopMetal2 PASS; four-state reset PASS; idle power PASS 7.4% | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.247 / 1.045 ns; TopMetal2 PASS; four-state reset PASS; idle power PASS 7.5% | the commands of `make ufa_eco1-checks`, run one by one |
+
+The ECO 1 setup miss is in the patch itself: its worst path runs through 30
+levels of new gates (the cones are mapped for area) whose cells sit at the
+centroid of their connections, so weak gates drive long wires; a polish
+round on its extraction, run as a probe, reached only -1.288 ns before
+routing. ECO 2 starts from that layout and its stage repairs what it
+inherits, which is most of its disturbance.
 
 The sign-off command has not been run on any level from a clean checkout
 with `make signoff` in one go; each level's figures come from the stages
@@ -137,40 +141,33 @@ Closed:
 - constraints for `func` and `shift`, synthesis, floorplan, scan, grid,
   placement, scan stitching, clock gate copies, clock tree with the SRAM
   branch, routing, the incremental routed ECO, the open-net, router-marker,
-  settle and polish stages, fill, GDS and the hand-off views by make;
-- the patched sources and synthesis of both revisions;
-- routing, DRC and LVS of the base clean with no waiver (runs
-  `release_pass` and `polish_pass`);
-- clock-pin slew at typical (run `polish_pass`: a buffer beside each group
-  of far sinks of the free tree's leaves).
+  settle and two polish rounds, fill, GDS and the hand-off views by make;
+- the patched sources, synthesis and proved patches of both revisions; the
+  `ufa_eco1` layout equal to its RTL (sign-off equiv, rtl, gatesim);
+- routing, DRC and LVS of the base and of `ufa_eco1` clean with no waiver;
+- clock-pin slew at typical.
 
 Open (each in signoff/pending with its figure, cause and attempts):
 
-- setup -0.624 ns on 13 endpoints at slow (run `polish_pass`): the polish
-  stage buffered the shared enable of clock gate `_83201_` at each gate and
-  gave it a strong driver, but `repair_design` then split that driver's
-  net with a `sg13g2_buf_2` that routed to 522 fF; a second polish round
-  on the stage's own extraction is the next step, not run;
-- slew (1 pin) and load (6 pins) at slow: nets that the polish stage's own
-  changes lengthened (an SRAM data input, a write-data register, five SRAM
-  data outputs against the macros' 64 fF);
-- clock insertion and skew 3.173 / 0.958 ns over 2.7 and 0.6 ns: a third of
+- base setup -0.266 ns on 4 endpoints at slow: the launch side of the worst
+  path is the retransmit gate's late subtree (the clock tree miss) and a Q
+  net that the second round rerouted; a third round reads -0.090 ns on 2
+  endpoints (probe, not signed off);
+- base slew (3 SRAM data inputs) and load (3 SRAM data outputs) at slow:
+  nets that the round's own edits changed; the third round's probe leaves
+  1 load pin;
+- clock insertion and skew 3.168 / 0.978 ns over 2.7 and 0.6 ns: a third of
   the register sinks arrive after 2.7 ns, so the tree as built is late as a
   whole (14 delay buffers on the free branch to meet the gated ones), and
   the retransmit gate's subtree runs 400 um north and back; a rebuilt tree
   needs a full run;
-- the revisions' layouts: the routed ECO stage now converges, but the
-  `ufa_eco1` layout misses setup by 13.7 ns (its changed nets were timed on
-  their old extraction); `ufa_eco2`'s patch names cells that `ufa_eco1`'s
-  database does not hold, so it has no layout; neither revision is signed
-  off or given its views;
-- the ECO patches are not fully proved: 143 of ECO 1's start-net matches
-  rest on simulation only, and the ECO 1 layout's netlist differs from its
-  RTL on 7 registers (sign-off equiv) and fails 6 of 22 gate-level bench
-  runs; not traced;
-- ECO disturbance: ECO 1 adds 544 cells before routing against the limit of 300, after
-  three patch methods (cone copy 761, cut points 681, resynthesis 530 gates
-  and 7 flops);
+- `ufa_eco1` setup -2.058 ns and electrical 18 / 6 pins, `ufa_eco2` setup
+  -3.964 ns, recovery -0.079 ns and electrical 7 / 2 pins: the patches'
+  deep area-mapped logic placed at centroids; a delay-mapped patch and
+  placement by the placer instead of centroids are the next steps;
+- ECO disturbance: ECO 1 800 cells added or moved, ECO 2 375,
+  against 300;
+- the hand-off views of the base and both revisions were built by make on these layouts (`views`, `ufa_eco1-views`, `ufa_eco2-views`); `make handoff` and `make signoff` from a clean checkout were not run;
 - a run of frames of 1 to 7 bytes back to back stalls the egress (`make
   short-frames`, a listed failing case); the selector's fix is not taken on
   the frozen RTL;
@@ -210,9 +207,11 @@ folder.
 
 Other targets: `make vectors` (regenerates tests/cases/*.vec), `make model`,
 `make mutants`, `make groute` (congestion probe), `make xcheck`, the back-end
-stages `make stitch gates cts route eco reroute markers settle polish finish
-gds views`, the checks `make back-checks`, each revision's `make ufa_eco1-gds`,
-`ufa_eco1-views` and `ufa_eco1-checks` (and the same for `ufa_eco2`),
+stages `make stitch gates cts route eco reroute markers settle polish polish2
+finish gds views` (`polish3` and `polish4` are further rounds outside the
+chain), the checks `make back-checks`, each revision's `make ufa_eco1-gds`
+(stages `-rtl -synth -patch -route -settle -finish -gds`; `-polish` outside
+the chain), `ufa_eco1-views` and `ufa_eco1-checks` (and the same for `ufa_eco2`),
 `make short-frames` (a listed failing case), `make handoff` and
 `make signoff` (a clean rebuild to GDS, the whole sign-off run and the
 project's own checks; it runs outside CI and takes hours). Each stage is
