@@ -286,3 +286,15 @@ stage read -2.416 ns, and -1.302 ns after its repairs, which mend what ECO
 76 removed and 6,366 nets with changed wiring before antenna repair. The
 settle stage renamed 1 diode into a gap of 466 and added 57 diodes in
 three passes; 0 antenna nets, 0 open nets, 0 markers.
+
+Sign-off (``signoff run signoff/ufa_eco2.toml -j 8 --record``): SIGNOFF
+FAIL, 27 groups pass, among them equiv, rtl, gatesim (22 of 22), power
+(19.44 mW), ir, frozen (5 of 5 against ``ufa_eco1``), DRC, LVS, routing and
+antenna; failed: slack (setup -3.964 ns at slow on 61 endpoints, worst
+``queue_writer.stored_count[15]_reg`` to
+``packer.u_select.eval_length[9]_reg``; recovery -0.079 ns on 15 reset
+endpoints), electrical (7 slew, 2 load pins at slow) and goals
+(``cells_disturbed`` 375). Project checks, the commands of
+``ufa_eco2-checks`` one by one: scan shift PASS (8 chains, 0 errors), clock
+tree FAIL 3.247 / 1.045 ns, TopMetal2 PASS (0 of 541,393 shapes), four-state
+reset PASS, idle power PASS 7.5% (idle 4.159 mW, load 55.800 mW).
