@@ -205,7 +205,7 @@ setup -0.090 ns at slow on 2 endpoints (``retransmit.rtdesc_address[3]``,
 pin (``fb3.macro/B_DOUT[25]``, 70 fF against 64). Over three rounds the
 misses fall from -0.624 ns on 13 endpoints and 7 pins to -0.090 ns on 2
 endpoints and 1 pin. It was not taken into the chain and not signed off:
-the revisions of this session were built on round 2's final database, and
+the revisions of this release were built on round 2's final database, and
 the base must stay their start until they are built again.
 
 Clock tree

@@ -272,7 +272,7 @@ cells by the placer rather than at centroids are the next attempts.
 ``ufa_eco2``, attempt 2
 -----------------------
 
-Attempt 1 (session before) stopped at once: its patch named a cell of ECO
+Attempt 1 (commit e344230) stopped at once: its patch named a cell of ECO
 1's own synthesized netlist. Attempt 2, scripts of commit 5ab3bc9, eight
 threads, on ``ufa_eco1`` attempt 7. The patch is taken against the base
 netlist with ECO 1's patch applied and the gates that ECO 1's stage swept
