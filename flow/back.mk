@@ -167,8 +167,7 @@ polish2: polish
 
 # THIRD POLISH ROUND
 # The second round left 4 setup endpoints (-0.266 ns), 3 SRAM data inputs over slew and 3 SRAM data outputs over
-# load at slow (run polish_pass, round 2), each on a net that its own edits changed. A probe outside the chain:
-# the revisions were built on the second round's final database, so finish reads that one.
+# load at slow (run polish_pass, round 2), each on a net that its own edits changed
 polish3: polish2
 	INPUT_DB=$(FLOW_BUILD)/polish2.odb STAGE_DB=$(FLOW_BUILD)/polish3.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish3_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish3_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish3_antennas.rpt \
@@ -179,7 +178,7 @@ polish3: polish2
 
 # FOURTH POLISH ROUND
 # Round 3 left 2 setup endpoints (-0.090 ns) and 1 SRAM data output over load at slow (own report, run
-# polish_pass, round 3); a probe outside the chain as round 3
+# polish_pass, round 3)
 polish4: polish3
 	INPUT_DB=$(FLOW_BUILD)/polish3.odb STAGE_DB=$(FLOW_BUILD)/polish4.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish4_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish4_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish4_antennas.rpt \
@@ -189,10 +188,10 @@ polish4: polish3
 	  --outputs $(FLOW_BUILD)/polish4.odb -- $(OPENROAD) flow/scripts/polish.tcl
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: polish2
-	INPUT_DB=$(FLOW_BUILD)/polish2.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: polish4
+	INPUT_DB=$(FLOW_BUILD)/polish4.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/polish2.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl

@@ -41,6 +41,11 @@ def main():
             if stream.read().strip() == wanted:
                 print(f"{options.stamp}: inputs unchanged")
                 return
+    # STAGE_DRY_RUN=1 names the stages that would run and runs none (make -n cannot tell, since the stamps
+    # compare content)
+    if os.environ.get("STAGE_DRY_RUN") == "1":
+        print(f"{options.stamp}: would run")
+        return
 
     # Clear the stamp first, so an interrupted run is never taken as current
     if os.path.exists(options.stamp):

@@ -700,17 +700,24 @@ while {[llength $candidates] > 0} {
 puts "Cells swept: $removed"
 
 # TIMING
-# Repairs run only where the patch leaves a miss that the start did not have
-annotate_parasitics
+# Repairs run only where the patch leaves a miss that the start did not have. Each round legalizes first: repairs
+# judged at the unlegalized centroids read -0.286 ns and routed to -2.058 (run release_eco1, attempt 7), since
+# legalization in the crowded centre band moved the patch's cells away from their loads. Three rounds on
+# legalized places converged to -0.936 ns on placement estimates (probe eco1_legal).
 lassign $start_timing start_setup start_hold start_slew start_capacitance
-lassign [report_timing_state patched] setup hold slew capacitance
-# repair_design runs whatever the counts: the patch's gates come from synthesis unbuffered (attempt 5 left 28 pins
-# over the fanout limit, up to 46 loads), and it touches only nets that miss
-repair_design
-report_timing_state design
-if {[slack_ns slow max] < min(0.0, $start_setup)} {
-    repair_timing -setup -repair_tns 100
-    report_timing_state setup
+for {set round 1} {$round <= 3} {incr round} {
+    place_changed_cells $start_cells
+    annotate_parasitics
+    report_timing_state "legal$round"
+
+    # repair_design runs whatever the counts: the patch's gates come from synthesis unbuffered (attempt 5 left 28
+    # pins over the fanout limit, up to 46 loads), and it touches only nets that miss
+    repair_design
+    report_timing_state "design$round"
+    if {[slack_ns slow max] < min(0.0, $start_setup)} {
+        repair_timing -setup -repair_tns 100
+        report_timing_state "setup$round"
+    }
 }
 if {min([slack_ns slow min], [slack_ns fast min]) < min(0.0, $start_hold)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -728,6 +735,8 @@ source $::env(FLOW_SCRIPTS)/open_nets.tcl
 source $::env(FLOW_SCRIPTS)/router_markers.tcl
 source $::env(FLOW_SCRIPTS)/wire_reopen.tcl
 place_changed_cells $start_cells
+annotate_parasitics
+report_timing_state placed
 destroy_changed_wires $start_cells $start_nets
 reopen_wires_over [cell_boxes $::eco_changed_cells] "changed cells"
 global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT)
@@ -736,9 +745,8 @@ detailed_route -droute_end_iter 30 -output_drc $::env(ROUTE_DRC_REPORT) -verbose
 route_open_nets $::env(ROUTE_DRC_REPORT)
 route_marker_nets $::env(ROUTE_DRC_REPORT)
 route_open_nets $::env(ROUTE_DRC_REPORT)
-# Antennas are repaired in a stage of their own (eco_settle.tcl), which reads this database afresh: in this
-# process, after the patch had created 672 cells and swept 506, repair_antennas crashed in its diode placement
-# (run release_eco1, attempt 7)
+# Antennas are repaired in a stage of their own (eco_settle.tcl), which first closes the gaps that the sweep
+# leaves in the diode names (diode_names.tcl)
 
 # SCAN CHAIN FILE
 set file [open $::env(SCAN_CHAINS) w]
