@@ -56,6 +56,6 @@ signoff: handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	for revision in $(ECO_REVISIONS); do $(SIGNOFF) run signoff/$$revision.toml -j $(SIGNOFF_CORES) || status=1; done; \
-	$(MAKE) back-checks || status=1; \
+	$(MAKE) -k back-checks || status=1; \
 	for revision in $(ECO_REVISIONS); do $(MAKE) $$revision-checks || status=1; done; \
 	exit $$status

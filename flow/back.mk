@@ -50,7 +50,7 @@ FINAL := $(FLOW_BUILD)/final
 SRAM_LEFS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_LEFS))
 SRAM_GDS := $(filter $(PDK_ROOT)/%,$(ADDITIONAL_GDS))
 
-.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle polish polish2 polish3 polish4 finish gds views back-checks scan-shift-final \
+.PHONY: stitch scan-shift gates cts clock-tree route eco reroute markers settle polish polish2 polish3 polish4 polish5 finish gds views back-checks scan-shift-final \
         clock-tree-final check-topmetal2 xcheck idle-power
 
 # SCAN STITCHING
@@ -187,11 +187,25 @@ polish4: polish3
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/polish4.odb -- $(OPENROAD) flow/scripts/polish.tcl
 
+# FIFTH POLISH ROUND
+# Round 4 read setup -0.180 ns at sign-off on the path that every round had named
+# (retransmit.ack_pipe.candidate_index[0] to rtdesc_address[3]): its launch gate copy hangs on a leaf 600 um
+# from its driver, with 0.86 ns of slew at its CLK pin. This round runs polish_gates.tcl, the polish script with
+# clock gate CLK pins among the clock sinks and a repeater on far groups; rounds 1 to 4 keep the script that they
+# ran with, so that they need not run again.
+polish5: polish4
+	INPUT_DB=$(FLOW_BUILD)/polish4.odb STAGE_DB=$(FLOW_BUILD)/polish5.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish5_congestion.rpt \
+	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish5_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish5_antennas.rpt \
+	  $(POLISH_STAGE) $(FLOW_BUILD)/polish5.stamp --log $(FLOW_BUILD)/polish5.log \
+	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/polish_gates.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --outputs $(FLOW_BUILD)/polish5.odb -- $(OPENROAD) flow/scripts/polish_gates.tcl
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: polish4
-	INPUT_DB=$(FLOW_BUILD)/polish4.odb STAGE_DB=$(FINAL)/ufa.odb \
+finish: polish5
+	INPUT_DB=$(FLOW_BUILD)/polish5.odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/polish5.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl

@@ -149,16 +149,18 @@ $1-views: $1-finish
 # PROJECT CHECKS OF THE REVISION
 # The same scripts as the base's, on the revision's layout, netlist, chains and patched RTL
 $1-checks: $1-gds
+	status=0; \
 	python3 scripts/scan_shift_sim.py --netlist $$($1_FINAL)/ufa.v --chains $$($1_BUILD)/scan_chains.txt \
-	  --work $$($1_BUILD)/scan_shift_final
-	CHECK_DB=$$($1_FINAL)/ufa.odb $$(OPENROAD) scripts/clock_tree_check.tcl
-	python3 scripts/check_topmetal2.py $$($1_FINAL)/ufa.gds
+	  --work $$($1_BUILD)/scan_shift_final || status=1; \
+	CHECK_DB=$$($1_FINAL)/ufa.odb $$(OPENROAD) scripts/clock_tree_check.tcl || status=1; \
+	python3 scripts/check_topmetal2.py $$($1_FINAL)/ufa.gds || status=1; \
 	XCHECK_WORK=$$($1_BUILD)/xcheck XCHECK_RTL="$$($1_BUILD)/src/rtl/ufa_pkg.sv $$(filter-out %/ufa_pkg.sv,$$(sort $$(wildcard $$($1_BUILD)/src/rtl/*.sv)))" \
-	  scripts/xcheck
-	python3 scripts/workload_activity.py --netlist $$($1_FINAL)/ufa.v --work $$($1_BUILD)/power --threads $$(THREADS) \
-	  --design $$($1_BUILD)/src/design.json
-	IDLE_DB=$$($1_FINAL)/ufa.odb IDLE_SPEF=$$($1_FINAL)/ufa.spef IDLE_SCOPE=power_top/bench/dut \
-	  LOAD_VCD=$$($1_BUILD)/power/load.vcd IDLE_VCD=$$($1_BUILD)/power/idle.vcd $$(OPENROAD) scripts/idle_power.tcl
+	  scripts/xcheck || status=1; \
+	{ python3 scripts/workload_activity.py --netlist $$($1_FINAL)/ufa.v --work $$($1_BUILD)/power --threads $$(THREADS) \
+	    --design $$($1_BUILD)/src/design.json && \
+	  IDLE_DB=$$($1_FINAL)/ufa.odb IDLE_SPEF=$$($1_FINAL)/ufa.spef IDLE_SCOPE=power_top/bench/dut \
+	    LOAD_VCD=$$($1_BUILD)/power/load.vcd IDLE_VCD=$$($1_BUILD)/power/idle.vcd $$(OPENROAD) scripts/idle_power.tcl; } || status=1; \
+	exit $$$$status
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
