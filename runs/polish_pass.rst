@@ -184,8 +184,8 @@ Each round mends what it reads and leaves fewer and smaller misses on the
 nets that it changed: setup -0.624 to -0.266 ns, 13 to 4 endpoints, slew
 and load 7 to 6 pins.
 
-Round 3 (probe)
----------------
+Round 3
+-------
 
 The same stage once more on round 2's result (``make polish3``, commit
 530c775, eight threads). Its log was cut short at 23:37 by a second copy of
@@ -202,11 +202,66 @@ Own report on its extraction (``finish.tcl`` into a scratch folder, then
 both corners in one session, so the fast figures stand only as a probe):
 setup -0.090 ns at slow on 2 endpoints (``retransmit.rtdesc_address[3]``,
 ``retransmit.entry[1].status[1]``), no hold miss, no slew pin and 1 load
-pin (``fb3.macro/B_DOUT[25]``, 70 fF against 64). Over three rounds the
-misses fall from -0.624 ns on 13 endpoints and 7 pins to -0.090 ns on 2
-endpoints and 1 pin. It was not taken into the chain and not signed off:
-the revisions of this release were built on round 2's final database, and
-the base must stay their start until they are built again.
+pin (``fb3.macro/B_DOUT[25]``, 70 fF against 64). Round 3 stayed outside
+the chain until the revisions could be built again; commit bfde6c9 takes
+it in, with round 4 after it.
+
+Round 4
+-------
+
+``make polish4`` (commit bfde6c9, eight threads, 31 minutes): on round 3's
+extraction it read -0.090 ns, buffered one far register clock sink, the
+load pin and the setup paths (+0.063 ns on its estimate), repaired hold to
++0.148 / +0.101 ns; 50 cells added, 2,723 nets with changed wiring, settled
+in two antenna passes (9 nets, then 0). ``make gds THREADS=8`` with
+``finish`` reading ``polish4.odb``.
+
+Sign-off (``signoff run signoff/ufa.toml -j 6 --record``) was stopped after
+its slack group, once the cause below was read: setup -0.180 ns at slow on
+4 endpoints, worst again ``retransmit.ack_pipe.candidate_index[0]`` to
+``retransmit.rtdesc_address[3]``. The ECO stage of ``ufa_eco1``, which read
+the same extraction, counted 2 slew pins and no load pin.
+
+The launch clock of that path is 0.92 ns late, and the report shows where:
+
+::
+
+     5  570.7665  0.0900  0.1738  1.9699 ^ clkbuf_leaf_3_retransmit.ack_pipe.gated_clk/X
+     1   18.1150  0.1440  0.8854  2.8553 ^ clock_gate_copy_235/GCLK (sg13g2_slgcp_1)
+
+One leaf of the retransmit gate, driven from (855, 839) um, reaches four
+clock gates at (406, 574), (592, 597), (632, 604) and (1,143, 1,459) um, 0.86
+ns of slew at their CLK pins (own probe on the final extraction). The
+polish stage buffers far register clock pins only, so no round had touched
+it; every round's repair mended the data side on estimates and lost it again
+once routed.
+
+Round 5
+-------
+
+``make polish5`` (commit 354788d, eight threads, 48 minutes) runs
+flow/scripts/polish_gates.tcl: the polish script with clock gate CLK pins
+among the clock sinks, and a second buffer halfway to any group more than
+240 um from its driver. Rounds 1 to 4 keep flow/scripts/polish.tcl, the
+script that they ran with, so that their stamps stand.
+
+=========================== ==============================================
+step                        result (build/ufa/polish5.log)
+=========================== ==============================================
+start (round 4 extracted)   setup -0.180 ns, hold +0.146 / +0.083 ns,
+                            2 slew pins
+clock sinks                 2 leaves (queue writer, retransmit): 6 buffers
+                            beside gate groups 81 to 909 um from their
+                            driver, 5 of them with a halfway repeater
+after clock buffers         setup -0.002 ns, hold fast -0.043 ns
+slew, load, setup           +0.111 ns on its estimate, 0 slew, 0 load
+hold                        +0.132 / +0.100 ns
+routed and settled          87 added, 1 moved or resized, 3,436 nets with
+                            changed wiring; antenna passes 12, 0 nets
+=========================== ==============================================
+
+Sign-off of its final layout (``make gds THREADS=8``, then ``signoff run
+signoff/ufa.toml -j 6 --record``): see the sign-off paragraph below.
 
 Clock tree
 ----------

@@ -298,3 +298,55 @@ endpoints), electrical (7 slew, 2 load pins at slow) and goals
 ``ufa_eco2-checks`` one by one: scan shift PASS (8 chains, 0 errors), clock
 tree FAIL 3.247 / 1.045 ns, TopMetal2 PASS (0 of 541,393 shapes), four-state
 reset PASS, idle power PASS 7.5% (idle 4.159 mW, load 55.800 mW).
+
+Revisions on the round-5 base
+-----------------------------
+
+Both revisions were built again on the base of run ``polish_pass`` round 5
+(commit 354788d). The ECO stage now legalizes the patch before each of three
+repair rounds (commit bfde6c9). The cause: in attempt 7 the repairs were
+judged with the new cells at the unlegalized centroids of their connections
+(-0.286 ns on the estimate), and legalization in the crowded centre band then
+moved them off their loads (-2.058 ns routed). A probe of the new order on
+the round-2 base (probe ``eco1_legal``, four threads, stopped before routing)
+read -0.936 ns after the last legalization. A second probe with
+``repair_timing -skip_buffering`` read -3.154 ns, and a single round with
+buffering read -0.671 ns before its final legalization and -1.716 ns after
+it, with a chain of 40 ``rebuffer`` buffers on the worst path.
+
+``ufa_eco1``, attempt 8 (``make ufa_eco1-gds THREADS=8``): the patch is
+unchanged (665 gates, 7 flops, proved). 672 cells created, 506 swept; the
+rounds read -12.247 ns after the patch, then -0.463, -0.683 / -0.602,
+-0.661 / -0.593 and -0.634 ns on placement estimates after the last
+legalization (build/ufa_eco1/route.log). Disturbance before antennas: 813
+cells added, 5 moved, 12 resized, 507 removed, 7,163 nets with changed
+wiring, 6,659 of them reopened because their Metal1 or Metal2 wires lay over
+changed cells. The settle stage found 514 diodes, renamed 1 into a gap and
+added 44 diodes in three passes; 0 antenna nets, 0 open nets, 0 markers.
+
+Sign-off (``signoff run signoff/ufa_eco1.toml -j 6 --record``): slack fails
+at -2.365 ns on 53 endpoints at slow, worst
+``queue_writer.stored_count[18]_reg`` to
+``packer.u_select.eval_length[4]_reg``, and hold now misses too: -0.126 ns
+at fast on 35 endpoints and -0.048 ns at typical on 5, all scan inputs
+(worst ``packer.u_fetch.fb_captured[80]_reg`` to
+``fb2.a_address[6]_reg/SCD``). Electrical: 13 slew and 3 load pins at slow.
+
+Two causes were read from the reports:
+
+- The worst setup path runs through weak gates of the patch that drive long
+  routed wires (``ufa_eco1_logic_326``, a ``mux4_1`` into 182 fF, 1.20 ns;
+  ``_51814_``, a ``nor2_1`` into 64 fF, 1.14 ns). The placement estimate of
+  the stage read the whole path 1.7 ns shorter.
+- The hold misses come from the clock tree's wires, which the ECO rerouted.
+  At fast, ``delaybuf_159_core_clk`` drives 137 fF in the base and 336 fF in
+  the revision, so the queue writer's gate and every flop under it are
+  clocked 0.22 ns later (own report of that endpoint on both layouts'
+  extraction). The net's pins are unchanged; its wires were reopened because
+  they pass over new cells.
+
+The second is fixed in flow/scripts/wire_reopen.tcl: clock nets keep their
+wires in the reopen pass, and a clock net loses them only where its own pins
+change. That change came after both revisions' runs here and has not been
+run; it also touches the polish rounds of the base, so the next full run
+carries it.

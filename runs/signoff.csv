@@ -8,19 +8,19 @@ ufa,bench_idle_start_ns,235401
 ufa,bench_load_end_ns,235053
 ufa,bench_load_start_ns,176442
 ufa,bench_window_fragments,64
-ufa,cell_area_um2,1.00762e+06
+ufa,cell_area_um2,1.01046e+06
 ufa,core_area_um2,3.70887e+06
 ufa,die_area_um2,3.79318e+06
-ufa,excepted_endpoints,4932
+ufa,excepted_endpoints,4936
 ufa,exceptions,16
-ufa,hold_slack_ns,0.052191
+ufa,hold_slack_ns,0.074877
 ufa,max_delays_ns,8.695
 ufa,period_ns,8.695
-ufa,power_mw,19.2838
-ufa,setup_slack_ns,-0.265703
+ufa,power_mw,19.3089
+ufa,setup_slack_ns,-0.179949
 ufa,synth_cells,49205
-ufa,timed_endpoints,35022
-ufa,wire_length_um,3.59613e+06
+ufa,timed_endpoints,35024
+ufa,wire_length_um,3.59997e+06
 ufa_eco1,bench_burst_stall_cycles,0
 ufa_eco1,bench_cycles,28018
 ufa_eco1,bench_grant_first_word_cycles,9

@@ -110,7 +110,45 @@ def main():
                                         f"+power_vcd={vcd}"], work / f"{window}.log", cwd=Path.cwd())
         if not vcd.is_file():
             raise SystemExit(f"no VCD written for the {window} window")
-        print(f"{window}: {figures[start]} to {figures[end]} ns, {vcd}")
+        kept = keep_scope(vcd, DUT_SCOPE)
+        print(f"{window}: {figures[start]} to {figures[end]} ns, {vcd}, {kept} signals of {'.'.join(DUT_SCOPE)}")
+
+
+# Verilator dumps the whole bench whatever the scope of $dumpvars. OpenSTA's read_vcd reads every value with a
+# 64-bit conversion and stops ("stoll") on a wider bus with a high bit set, as the bench's 66-bit previous_word
+# had in the idle window of run polish_pass round 5, so only the design's own scope is kept.
+DUT_SCOPE = ("power_top", "bench", "dut")
+
+
+def keep_scope(vcd, scope):
+    kept_ids = set()
+    path = []
+    lines = []
+    with open(vcd) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["$scope"]:
+                path.append(words[2])
+            elif words[:1] == ["$upscope"]:
+                path.pop()
+            elif words[:1] == ["$var"] and tuple(path[:len(scope)]) != scope:
+                continue
+            elif words[:1] == ["$var"]:
+                kept_ids.add(words[3])
+            lines.append(line)
+            if words[:1] == ["$enddefinitions"]:
+                break
+        for line in stream:
+            if line[0] in "#$" or not line.strip():
+                lines.append(line)
+                continue
+            code = line.split()[-1] if line[0] in "brR" else line[1:].strip()
+            if code in kept_ids:
+                lines.append(line)
+    if not kept_ids:
+        raise SystemExit(f"{vcd} holds no signal under {'.'.join(scope)}")
+    vcd.write_text("".join(lines))
+    return len(kept_ids)
 
 
 if __name__ == "__main__":

@@ -45,12 +45,15 @@ proc wire_over_gcells {net covered} {
     return 0
 }
 
-# Removes the wires of nets whose lower-layer shapes lie within margin gcells of the boxes (database units)
+# Removes the wires of nets whose lower-layer shapes lie within margin gcells of the boxes (database units).
+# Clock nets keep theirs: routed again over the new cells of run release_eco1 (attempt 8), the net of
+# delaybuf_159_core_clk went from 137 to 336 fF at fast and reached the queue writer's gate 0.22 ns later, which
+# cost 35 hold endpoints at fast. A clock net whose own pins change loses its wires in destroy_changed_wires.
 proc reopen_wires_over {boxes label {margin 1}} {
     set covered [covered_gcells $boxes $margin]
     set reopened 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         if {[wire_over_gcells $net $covered]} {
             odb::dbWire_destroy [$net getWire]
             incr reopened

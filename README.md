@@ -26,42 +26,44 @@ scripts/layout_picture.py and scripts/clock_picture.py.
 ## Status: release 1.0
 
 Release 1.0 is the best state after the listed misses. **No level is signed
-off.** The base's last sign-off run (run `polish_pass` round 2, recorded at
-commit 530c775 on the layout of the scripts of commit 966d446) ends SIGNOFF
-OPEN: 27 groups pass and only setup and electrical stay open under their
-pending rows. What is and is not met:
+off.** The base's last sign-off run (run `polish_pass` round 5, the layout
+of the scripts of commit 354788d) ends SIGNOFF OPEN: 27 groups pass and only
+setup and electrical stay open under their pending rows. What is and is not
+met:
 
 - Met at the base: function (bench on RTL and both netlists, coverage,
   mutants, equivalence of the final netlist to RTL and to synthesis),
   crossings, structure, hold at every corner, clock-pin slew and port skew
   (clocks), routing, antennas, DRC, LVS, parasitics, IR drop, power, grid,
-  macros, placement, constraints; the project's TopMetal2, four-state reset
-  and scan-shift checks.
+  macros, placement, constraints; the project's TopMetal2, four-state reset,
+  scan-shift and idle-power checks.
 - Not met at the base (signoff/pending, each with its cause and the
-  attempts made): setup at slow (-0.266 ns on 4 endpoints), slew and load
-  at slow (3 and 3 SRAM pins), and the project's clock-tree check (insertion
-  and skew 3.168 / 0.978 ns against 2.7 / 0.6 ns). A third polish round,
-  run as a probe outside the chain, reads -0.090 ns on 2 endpoints and 1
-  load pin on its own extraction (not signed off; runs/polish_pass.rst).
-- Revisions: each patch is now proved equal to its revision's netlist at
-  every register, macro input and port, and the `ufa_eco1` layout passes
-  sign-off's equivalence, RTL comparison, gate-level bench (22 of 22),
-  power, IR drop, frozen table, DRC and LVS; it misses setup by 2.058 ns,
-  electrical and the disturbance goal. The `ufa_eco2` layout passes the
-  same function, frozen, DRC and LVS groups and misses setup by 3.964 ns,
-  recovery by 0.079 ns, electrical and the disturbance goal.
+  attempts made): setup at slow (-0.180 ns on 3 endpoints), slew and load
+  at slow (3 SRAM data inputs, 1 SRAM output and 1 flop output), and the
+  project's clock-tree check (insertion and skew 3.172 / 0.977 ns against
+  2.7 / 0.6 ns). Five polish rounds took setup from -0.662 to -0.180 ns;
+  the last two both end at -0.180 ns on `retransmit.rtdesc_address[3]`.
+- Revisions: each patch is proved equal to its revision's netlist at every
+  register, macro input and port, and both layouts pass sign-off's
+  equivalence, RTL comparison, gate-level bench, frozen table, DRC and LVS.
+  Both miss setup by more than 2 ns, electrical and the disturbance goal,
+  and `ufa_eco1` now also misses hold on scan inputs, because the ECO
+  rerouted clock-tree wires that passed over its new cells (fixed in the
+  scripts after these runs, not yet run).
 
 RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
 1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
 
 ### Targets of the base `ufa`
 
-Figures are from run `polish_pass` round 2 (runs/polish_pass.rst): the
+Figures are from run `polish_pass` round 5 (runs/polish_pass.rst): the
 layout of run `release_pass` (the flow at commit 2b6f9e4 from an empty
-build folder) mended by two rounds of the polish stage (commits f2eea39 and
-966d446), `signoff run signoff/ufa.toml -j 6 --record` on its final layout
-(runs/signoff.csv), and the project's checks on the same layout. A figure
-marked `round 1` or `release_pass` was not measured again on this layout.
+build folder) mended by five rounds of the polish stage (rounds 1 and 2 with
+the scripts of commits f2eea39 and 966d446, rounds 3 to 5 with those of
+commits bfde6c9 and 354788d), `signoff run signoff/ufa.toml -j 6 --record`
+on its final layout (runs/signoff.csv), and the project's checks on the same
+layout. A figure marked `release_pass` was not measured again on this
+layout.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -74,17 +76,17 @@ marked `round 1` or `release_pass` was not measured again on this layout.
 | crossings, structure | listed schemes | pass | crossings, structure |
 | no control output unknown after reset | 0 cycles | 0 (bad case fails; on RTL, `release_pass`) | `make xcheck` |
 | cells (estimate about 31,000; locked ceiling 62,000) | 62,000 | 49,205 synthesized | size |
-| setup slack, slow, both modes | 0 ns | **-0.266 ns**, 4 of 15,327 endpoints (-0.624 on 13 after round 1) | slack |
-| hold slack, every corner, both modes | 0 ns | met | slack |
-| slew / load, slow | Liberty and SDC | **3 / 3 SRAM pins over** (1 / 6 after round 1, 31 / 10 in `release_pass`) | electrical |
+| setup slack, slow, both modes | 0 ns | **-0.180 ns**, 3 of 15,327 endpoints (-0.624 on 13 after round 1, -0.266 on 4 after round 2) | slack |
+| hold slack, every corner, both modes | 0 ns | met (+0.075 ns) | slack |
+| slew / load, slow | Liberty and SDC | **3 / 2 pins over** (3 SRAM data inputs; 1 SRAM output, 1 flop output, also over at typical) (3 / 3 after round 2, 31 / 10 in `release_pass`) | electrical |
 | clock-pin slew, typical | 150 ps | met | clocks |
-| clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.168 / 0.978 ns** (earliest `rtdesc` A_CLK 2.190 ns, latest `retransmit.ack_pipe.candidate_index[2]` 3.168 ns) | scripts/clock_tree_check.tcl |
+| clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.172 / 0.977 ns** (earliest `rtdesc` A_CLK 2.195 ns, latest `fb0.a_write_data[11]` 3.172 ns) | scripts/clock_tree_check.tcl |
 | routing, antennas, DRC, LVS | clean, no waiver | clean: 0 router markers, 0 antenna nets, DRC and LVS pass | routing, antenna, drc, lvs |
 | static IR drop per rail | 3% | pass | ir |
-| power over the workload | reported | 19.28 mW | power |
-| no shape on TopMetal2 | 0 | 0 of 528,133 shapes (a strap case fails) | scripts/check_topmetal2.py |
+| power over the workload | reported | 19.31 mW | power |
+| no shape on TopMetal2 | 0 | 0 of 532,028 shapes (a strap case fails) | scripts/check_topmetal2.py |
 | scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,010 shifts (swapped chain file fails, at stitching) | scripts/scan_shift_sim.py |
-| idle power over full load | at most 15% | 7.4% (idle 4.119 mW, load 55.300 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
+| idle power over full load | at most 15% | 7.4% (idle 4.099 mW, load 55.300 mW, standard cells at typical; swapped windows fail) | scripts/idle_power.tcl |
 
 ### Revisions `ufa_eco1` and `ufa_eco2`
 
