@@ -261,7 +261,50 @@ routed and settled          87 added, 1 moved or resized, 3,436 nets with
 =========================== ==============================================
 
 Sign-off of its final layout (``make gds THREADS=8``, then ``signoff run
-signoff/ufa.toml -j 6 --record``): see the sign-off paragraph below.
+signoff/ufa.toml -j 6 --record``, runs/signoff.csv): SIGNOFF OPEN, 27
+groups pass (DRC, LVS, routing, antenna, IR, power 19.31 mW, gatesim 22/22,
+equiv, rtl, mutants, clocks among them); open:
+
+- ``slack``: setup -0.180 ns at slow on 3 endpoints (0.298 ns in all), worst
+  ``retransmit.pick_index[1]`` to ``retransmit.rtdesc_address[3]``. The late
+  gate copies are gone from the path; it now launches 0.44 ns after its
+  capture clock through the register tree of the retransmit gate, and its
+  weak gates drive long wires (``_42996_``, a ``nand3_1`` into 96 fF, 1.37
+  ns). Hold is met at every corner (+0.075 ns).
+- ``electrical``: 3 SRAM data inputs over slew at slow (``fb2.macro/A_DIN[2]``
+  0.644 ns, ``fb3.macro/A_DIN[29]`` 0.641 ns, against 0.595) and 2 pins over
+  load (``fb0.a_write_data[21]_reg/Q`` 341 fF against 300, also at typical;
+  ``fb2.macro/B_DOUT[25]`` 68.8 fF against 64).
+
+Rounds 4 and 5 both end at -0.180 ns on the same endpoint, each from a
+different start, and each round's estimate read setup met. The polish stage
+has now had five rounds; what it reads before routing no longer predicts
+what it gets after (+0.111 ns estimated, -0.180 ns signed off), and one
+cause was found after this run, in the revisions' record
+(runs/release_revisions.rst): the reopen pass also reroutes clock-tree nets
+whose wires pass over changed cells (2,457 nets reopened in round 5). It
+now keeps clock nets' wires; that change needs the polish rounds run again.
+
+Project checks on the same layout, the commands of ``back.mk`` run one by
+one on the final database: ``clock-tree-final`` FAIL, insertion 3.172 ns and
+skew 0.977 ns (earliest ``rtdesc`` A_CLK 2.195 ns, latest
+``fb0.a_write_data[11]`` 3.172 ns); ``scan-shift-final`` PASS (8 chains, 4
+loads of 1,010 shifts, 0 errors); ``check-topmetal2`` PASS (0 of 532,028
+shapes; the strap case fails); ``idle-power`` PASS 7.4% (idle 4.099 mW, load
+55.300 mW; the swapped windows fail). The idle check first stopped in
+OpenSTA's ``read_vcd`` with ``stoll``: the bench's 66-bit ``previous_word``
+had bit 64 set in the idle window. scripts/workload_activity.py now keeps
+only the design's scope in each VCD. Base views were built with
+``make -o finish views THREADS=8``.
+
+A ``make clock-tree-final THREADS=4`` ran by mistake before these checks. The
+thread count is part of each stage's stamp, so it ran the floorplan, scan,
+grid, placement, stitching and gate stages again at four threads and was
+stopped in the clock tree stage, whose stamp it had cleared. The final
+database and every stage after the tree were not touched, and the scan chain
+file came out equal to the eight-thread one. The build folder's chain no
+longer matches its stamps, so the next base run starts from an empty build
+folder; that is also what ``make signoff`` from a clean checkout does.
 
 Clock tree
 ----------

@@ -88,3 +88,10 @@ release_eco1,f18f303,revision checks (attempt 7),,,,,,,"scan shift PASS (8 chain
 release_eco2,5ab3bc9,revision ECO (attempt 2),-1.302,,0.145,,0,,"on ufa_eco1 attempt 7 (start -2.058 extracted): 160 gates; -2.416 after the patch, -1.302 after repair (estimate); 323 added, 48 moved, 67 resized, 76 removed before antennas; settle 57 diodes, 0 antenna, 0 open, 0 markers"
 polish_pass,530c775,polish round 3 (probe),-0.090,,,,0,,"round 3 on round 2, outside the chain: own report on its extraction (both corners in one session): setup -0.090 on 2 endpoints, 0 slew, 1 load pin; 101 added, 2 moved or resized; settled 0/0/0"
 polish_pass,f18f303,back checks (round 2),,,,,,,"clock tree FAIL 3.168/0.978; scan shift final PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 528,133; strap case fails); idle power PASS 7.4% (idle 4.119, load 55.300 mW; swapped windows fail)"
+eco1_legal,f76067f,ECO stage probe (legalize first),-0.936,,0.038,,,,"ufa_eco1 patch on the round-2 base, four threads, stopped before routing: three rounds of legalize, repair_design, repair_timing; -0.936 on placement estimates after the last legalization (one round: -0.671 before and -1.716 after legalization, 40-buffer rebuffer chain; -skip_buffering: -3.154)"
+polish_pass,bfde6c9,polish round 4,0.063,,0.101,,0,,"on round 3's extraction (-0.090): 1 clock buffer, load and setup repair, hold repair; 50 added; settled 0 antenna (9 diodes), 0 open, 0 markers"
+polish_pass,bfde6c9,signoff ufa (round 4, stopped),-0.180,-0.268,,,,,"stopped after slack: setup -0.180 on 4 endpoints, worst retransmit.ack_pipe.candidate_index[0] to rtdesc_address[3], launch 0.92 ns late through a gate copy 600 um down a clock leaf (0.86 ns slew at its CLK pin)"
+polish_pass,354788d,polish round 5,0.111,,0.100,,0,,"polish_gates.tcl: clock gate CLK pins as clock sinks, 6 buffers and 5 halfway repeaters on 2 leaves (-0.180 to -0.002 before repair); 87 added, 1 moved or resized; settled 0 antenna (12 nets in pass 1), 0 open, 0 markers"
+polish_pass,354788d,signoff ufa (round 5),-0.180,-0.298,0.075,,0,,"SIGNOFF OPEN: 27 pass (drc, lvs, routing, antenna, ir, power 19.31 mW, gatesim 22/22, equiv, rtl, mutants, clocks); open: slack (3 endpoints, worst retransmit.pick_index[1] to rtdesc_address[3]), electrical (3 SRAM A_DIN slew; fb0.a_write_data[21] Q 341 fF, fb2 B_DOUT[25] 68.8 fF)"
+polish_pass,5b2ca19,back checks (round 5),,,,,,,"clock tree FAIL 3.172/0.977; scan shift final PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 532,028; strap case fails); idle power PASS 7.4% (idle 4.099, load 55.300 mW; swapped fails) after the VCD scope filter (read_vcd had stopped on stoll); the commands of back.mk run one by one"
+release_eco1,354788d,revision ECO (attempt 8),-0.634,,0.075,,0,,"on round 5: 672 created, 506 swept; three legalize-and-repair rounds, -0.634 estimate; 813 added, 5 moved, 12 resized; 6,659 nets reopened over changed cells; settle 44 diodes, 0 antenna, 0 open, 0 markers"
