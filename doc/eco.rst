@@ -251,26 +251,38 @@ In ``ufa_packer_select``, queue choice:
 - ``waiting`` takes a queue with both visible frames cut only while its
   third-frame bit is 1,
 - a 4-bit count ``run_count`` and a 2-bit ``run_queue``, with asynchronous
-  reset, loaded at a commit with ``take_new``,
+  reset, loaded at a commit with ``take_new``, and a flop ``run_full`` loaded
+  beside them that is 1 exactly while ``run_count`` is 8,
 - a second priority encoder over ``waiting`` with the top queue's bit
-  removed, its OR as "a lower queue waits", and a 2-bit compare of
-  ``run_queue`` with the top queue,
+  removed, its OR as "a lower queue waits",
+- a turn test formed beside the encoders from ``waiting``, ``run_queue`` and
+  ``run_full``. A turn is due when ``run_queue`` waits with no waiting queue
+  above it and one below it, which is the top queue matching ``run_queue``
+  with a lower queue waiting,
 - a 2-bit multiplexer that passes the second encoder's queue in place of
   ``choice`` when a turn is due, so that the hold and the sizing follow the
   chosen queue,
 - one evaluate-stage flop that tells the commit to raise the count, the
   count being cleared otherwise.
 
-In ``ufa_queue_writer``, ``qw_third_valid`` is ``stored_count > 2`` for each
-queue, four gates on existing flops, and it runs through ``ufa`` and
+In ``ufa_queue_writer``, ``qw_third_valid`` is a flop for each queue, loaded
+with ``stored_next > 2`` under the reset and clock of ``stored_count``, so it
+equals ``stored_count > 2`` in every cycle. It runs through ``ufa`` and
 ``ufa_packer`` to the select module. The register file changes ``ID`` bit 0.
-These are seven new flops, all in ``ufa_packer_select``.
+These are twelve new flops, eight in ``ufa_packer_select`` and four in
+``ufa_queue_writer``.
 
-Each new flop sits on an existing gated clock leaf of the packer's unit gate
-that has a free sink, beside the flops of ``ufa_packer_select``, so the
-clock tree gains sinks and no cells. Each joins the scan chain of its nearest
-flop. Chains 0 to 6 take at most one new flop each, so that they stay within
-one flop of each other. The physical ECO places and stitches them in this way.
+The third-frame flops and the turn test keep the queue choice short. In the
+first layout of ``ufa_eco1``, the compare of ``stored_count`` in the queue
+writer and a turn test taken from the choice lay on the path to the fragment
+sizing (``eval_length``, ``eval_close_new``), which missed setup by 2 to 3 ns
+at the slow corner.
+
+Each new flop sits on an existing gated clock leaf of its own unit's gate
+that has a free sink, beside the flops of its module, so the clock tree
+gains sinks and no cells. Each joins the scan chain of its nearest flop.
+Chains 0 to 6 share the new flops so that they stay within one flop of each
+other. The physical ECO must place and stitch them in this way.
 
 
 ECO 2, opening minimum of 24 bytes

@@ -204,7 +204,7 @@ footprint; sign-off's ``[frozen]`` table checks each revision against its
 start. They differ in the queue choice, the opening minimum and ``ID``
 (``eco.rst``, ``interface.rst``), in their netlists, Liberty views and SPEF,
 which come from each revision's own layout, and in their scan chains: the
-seven new flops of ``ufa_eco1`` join existing chains, so the chain file of
+twelve new flops of ``ufa_eco1`` join existing chains, so the chain file of
 each revision (``scan_chains.txt`` in its build folder) must be used for its
 test patterns.
 

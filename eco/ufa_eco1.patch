@@ -64,8 +64,8 @@ diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
      .qw_next_length      (qw_next_length),
      .qw_next_frame_id    (qw_next_frame_id),
 diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
---- p0/rtl/ufa_packer_select.sv	2026-12-26 04:53:08.144375579 +0000
-+++ p1/rtl/ufa_packer_select.sv	2026-12-26 04:53:08.155790355 +0000
+--- p0/rtl/ufa_packer_select.sv	2026-12-27 04:08:11.782326629 +0000
++++ p1/rtl/ufa_packer_select.sv	2026-12-27 04:17:46.644050089 +0000
 @@ -16,6 +16,7 @@
    input  logic [3:0][10:0] qw_head_length,
    input  logic [3:0][11:0] qw_head_frame_id,
@@ -74,7 +74,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    input  logic [3:0][9:0]  qw_next_address,
    input  logic [3:0][10:0] qw_next_length,
    input  logic [3:0][11:0] qw_next_frame_id,
-@@ -135,12 +136,18 @@
+@@ -135,12 +136,21 @@
    end
  
    // QUEUE CHOICE AND OPENING TEST
@@ -89,14 +89,17 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    logic [1:0] choice;
 +  logic [3:0] lower;
 +  logic [1:0] turn_queue;
++  logic       waiting_above;
++  logic       waiting_below;
 +  logic       turn_due;
 +  logic       count_up;
 +  logic [3:0] run_count;             // consecutive new fragments of run_queue while a lower queue waits
 +  logic [1:0] run_queue;
++  logic       run_full;              // run_count == 8
    logic       open_ok;
    logic       close_left;
    logic       close_limit;
-@@ -150,7 +157,7 @@
+@@ -150,7 +160,7 @@
    logic signed [11:0] replay_margin;
  
    always_comb begin : queue_choice
@@ -105,21 +108,35 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
      choice_valid = |waiting;
      choice       = 2'd0;
      for (int q = 0; q < 4; q++) begin
-@@ -158,6 +165,22 @@
+@@ -158,6 +168,36 @@
          choice = 2'(q);
        end
      end
 +
 +    // lower-queue turn
-+    lower         = waiting;
-+    lower[choice] = 1'b0;
-+    turn_queue    = 2'd0;
++    // The lower queues and the turn test are formed beside the encoder instead of from the
++    // choice, which shortens the path to the fragment sizing.
++    for (int q = 0; q < 4; q++) begin
++      lower[q] = waiting[q] && |(waiting >> (q + 1));
++    end
++    turn_queue = 2'd0;
 +    for (int q = 0; q < 4; q++) begin
 +      if (lower[q]) begin
 +        turn_queue = 2'(q);
 +      end
 +    end
-+    turn_due = |lower && run_queue == choice && run_count == 4'd8;
++
++    waiting_above = 1'b0;
++    waiting_below = 1'b0;
++    for (int q = 0; q < 4; q++) begin
++      if (q > run_queue) begin
++        waiting_above = waiting_above | waiting[q];
++      end
++      if (q < run_queue) begin
++        waiting_below = waiting_below | waiting[q];
++      end
++    end
++    turn_due = run_full && waiting[run_queue] && !waiting_above && waiting_below;
 +    count_up = |lower && !turn_due;
 +    if (turn_due) begin
 +      choice = turn_queue;
@@ -128,7 +145,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
      open_ok      = space >= OPEN_SPACE;
      close_left   = left_margin - OVERHEAD < OPEN_SPACE;
      close_limit  = limit_margin - OVERHEAD < OPEN_SPACE;
-@@ -205,6 +228,7 @@
+@@ -205,6 +245,7 @@
    logic        eval_open;
    logic        eval_choice_valid;
    logic        eval_choice_blocked;
@@ -136,7 +153,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    logic        eval_close_new;
    logic        eval_close_replay;
    logic [1:0]  eval_queue;
-@@ -224,6 +248,7 @@
+@@ -224,6 +265,7 @@
      eval_open            <= open_ok;
      eval_choice_valid    <= choice_valid;
      eval_choice_blocked  <= blocked[choice];
@@ -144,7 +161,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
      eval_close_new       <= close_new;
      eval_close_replay    <= close_replay;
      eval_queue           <= choice;
-@@ -257,6 +282,7 @@
+@@ -257,6 +299,7 @@
    logic [11:0] span_words;
    logic signed [11:0] space_after_new;
    logic signed [11:0] space_after_replay;
@@ -152,7 +169,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
  
    assign words_new            = 7'(({1'b0, eval_length} + 12'd19) >> 3);
    assign store_ok             = rt_store_free >= {4'd0, words_new};
-@@ -266,6 +292,7 @@
+@@ -266,6 +309,7 @@
    assign span_words    = ({1'b0, eval_length} + {9'd0, eval_offset[2:0]} + 12'd7) >> 3;
  
    assign space_after_new    = eval_space_after - signed'({1'b0, eval_length});
@@ -160,21 +177,23 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    assign space_after_replay = eval_space_after - signed'({1'b0, eval_replay_length});
  
    // A queue whose visible frames are both cut holds the opening until it pops.
-@@ -308,6 +335,8 @@
+@@ -308,6 +352,9 @@
        cut_frames      <= '0;
        ignore_valid    <= 1'b0;
        ignore_sequence <= 12'd0;
 +      run_count       <= 4'd0;
 +      run_queue       <= 2'd0;
++      run_full        <= 1'b0;
        decision_valid  <= 1'b0;
        pk_alloc        <= 1'b0;
        pk_replay_take  <= 1'b0;
-@@ -353,6 +382,8 @@
+@@ -353,6 +400,9 @@
            offset[eval_queue]   <= eval_left == eval_length ? 11'd0 : eval_offset + eval_length;
            left[eval_queue]     <= eval_left - eval_length;
            fresh[eval_queue]    <= eval_left == eval_length;
 +          run_count            <= eval_count_up ? run_next : 4'd0;
 +          run_queue            <= eval_queue;
++          run_full             <= eval_count_up && run_next == 4'd8;
          end
          if (symbol_done) begin
            space         <= symbol_space;
@@ -190,8 +209,8 @@ diff -ruN p0/rtl/ufa_pkg.sv p1/rtl/ufa_pkg.sv
  
  endpackage
 diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
---- p0/rtl/ufa_queue_writer.sv	2026-12-26 04:53:08.144496676 +0000
-+++ p1/rtl/ufa_queue_writer.sv	2026-12-26 04:53:08.156015296 +0000
+--- p0/rtl/ufa_queue_writer.sv	2026-12-27 04:08:11.782458588 +0000
++++ p1/rtl/ufa_queue_writer.sv	2026-12-27 04:08:24.826130699 +0000
 @@ -25,6 +25,7 @@
    output logic [3:0][10:0] qw_head_length,
    output logic [3:0][11:0] qw_head_frame_id,
@@ -200,17 +219,25 @@ diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
    output logic [3:0][9:0]  qw_next_address,
    output logic [3:0][10:0] qw_next_length,
    output logic [3:0][11:0] qw_next_frame_id,
-@@ -332,6 +333,7 @@
-       qw_head_frame_id[q] = entry_frame_id[q][0];
-       qw_next_length[q]   = entry_length[q][1];
-       qw_next_frame_id[q] = entry_frame_id[q][1];
-+      qw_third_valid[q]   = stored_count[q] > 5'd2;
-     end
-   end
+@@ -371,6 +372,7 @@
+       write_pointer    <= '0;
+       qw_nonempty      <= 4'd0;
+       qw_next_valid    <= 4'd0;
++      qw_third_valid   <= 4'd0;
+       qw_head_address  <= '0;
+       qw_next_address  <= '0;
+     end else begin
+@@ -379,6 +381,7 @@
+         stored_count[q]     <= stored_next[q];
+         qw_nonempty[q]      <= stored_next[q] != 5'd0;
+         qw_next_valid[q]    <= stored_next[q] > 5'd1;
++        qw_third_valid[q]   <= stored_next[q] > 5'd2;    // stored_count > 2
  
+         if (commit_queue[q]) begin
+           write_pointer[q] <= next_address;
 diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
---- p0/tb/ufa_tb.sv	2026-12-26 04:53:08.145379348 +0000
-+++ p1/tb/ufa_tb.sv	2026-12-26 04:53:08.338478599 +0000
+--- p0/tb/ufa_tb.sv	2026-12-27 04:08:11.783173252 +0000
++++ p1/tb/ufa_tb.sv	2026-12-27 04:08:11.801900235 +0000
 @@ -204,7 +204,133 @@
      return (smallest == 0) ? 0 : smallest - 12;
    endfunction
@@ -403,7 +430,7 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
        handle_fragment(position, length, header, remaining);
        opening_cycles.push_back(word_cycle[position / 8]);
        position += 12 + length;
-@@ -584,8 +721,10 @@
+@@ -589,8 +726,10 @@
            bad_grant_cycle = -1;
          end
        end
@@ -415,7 +442,7 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
        if (sch_grant_valid && sch_grant_ready)
          grant_handshake();
        if (current != null && sch_grant_ready && ready_high_in_burst < 0)
-@@ -719,6 +858,7 @@
+@@ -724,6 +863,7 @@
        frame.frame_id = next_frame_id;
        next_frame_id = (next_frame_id + 1) % 4096;
        frame.stored_cycle = cycle;
@@ -423,7 +450,7 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
        region_used[frame.priority_level] += frame.words;
        descriptors_used[frame.priority_level]++;
        stored_frames.push_back(frame);
-@@ -1381,6 +1521,7 @@
+@@ -1386,6 +1526,7 @@
    int joined = 0;
  
    `include "tb/ufa_tb_tests.svh"
@@ -431,7 +458,7 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
  
    // MAIN
    // A run may name several tests, separated by commas, which then follow one another.
-@@ -1405,6 +1546,8 @@
+@@ -1410,6 +1551,8 @@
        "registers":    return 11;
        "random":       return 12;
        "short_frames": return 13;
@@ -440,7 +467,7 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
        default:        return 0;
      endcase
    endfunction
-@@ -1454,6 +1597,8 @@
+@@ -1459,6 +1602,8 @@
    initial begin wait (test_number == 11); test_registers();    tests_done++; end
    initial begin wait (test_number == 12); test_random();       tests_done++; end
    initial begin wait (test_number == 13); test_short_frames(); tests_done++; end

@@ -18,9 +18,9 @@ diff -ruN p1/design.json p2/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN p1/rtl/ufa_packer_select.sv p2/rtl/ufa_packer_select.sv
---- p1/rtl/ufa_packer_select.sv	2026-12-26 04:53:08.155790355 +0000
-+++ p2/rtl/ufa_packer_select.sv	2026-12-26 04:53:08.360618279 +0000
-@@ -202,7 +202,7 @@
+--- p1/rtl/ufa_packer_select.sv	2026-12-27 04:17:46.644050089 +0000
++++ p2/rtl/ufa_packer_select.sv	2026-12-27 04:18:13.895069048 +0000
+@@ -219,7 +219,7 @@
    assign replay_usable = rt_replay_valid && !(ignore_valid && rt_replay_sequence == ignore_sequence);
    assign replay_need   = signed'({1'b0, rt_replay_length});
    assign replay_margin = space - replay_need;
