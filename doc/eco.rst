@@ -281,8 +281,11 @@ at the slow corner.
 Each new flop sits on an existing gated clock leaf of its own unit's gate
 that has a free sink, beside the flops of its module, so the clock tree
 gains sinks and no cells. Each joins the scan chain of its nearest flop.
-Chains 0 to 6 share the new flops so that they stay within one flop of each
-other. The physical ECO must place and stitch them in this way.
+In run ``release_eco1`` (attempt 8) the seven flops of the earlier ECO 1 RTL
+all joined chain 3, which grew to 1,016 flops against 1,009 and 1,010 on the
+other core chains, so the shift takes six cycles more a load. Spreading the
+new flops over chains 0 to 6 would keep the chains within one flop of each
+other; the stage does not do that yet.
 
 
 ECO 2, opening minimum of 24 bytes
@@ -489,9 +492,14 @@ scripts stay as they are.
    reconnected, start gates left without loads are swept, and the new flops
    go on an existing gated leaf of the packer's clock gate and into the scan
    chain of their nearest flop. Repairs run only where the patch leaves a
-   miss that the start did not have. New and resized cells are legalized with
-   every other cell locked; wires are removed only on changed nets and on
-   nets whose lower-layer guide covers a new cell; detailed routing, marker
+   miss that the start did not have, in three rounds, each on legalized
+   places: new and resized cells are legalized with every other cell
+   locked, then ``repair_design`` and ``repair_timing`` run on placement
+   estimates (judged at the unlegalized centroids, the repairs of attempt
+   7 read -0.286 ns and routed to -2.058 ns). Wires are removed only on
+   changed nets and on nets whose lower-layer wires lie over a new cell,
+   clock nets excepted (routed again, one clock trunk net of attempt 8 grew
+   from 137 to 336 fF and cost 35 hold endpoints); detailed routing, marker
    and open-net passes follow, and the database is written before any
    extraction. On a final database the nets carry no guides, so the
    guide test finds no net over the new cells and routing does not converge

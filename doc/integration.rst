@@ -103,12 +103,14 @@ The external delays of ``interface.rst`` (3.5 ns MAC, 4.3 ns scheduler, 3.9 ns
 modulator) hold on that basis. The scheduler's larger figure allows for its
 place beyond the MAC.
 
-Measured on the final layout of the base (run ``polish_pass`` round 2,
+Measured on the final layout of the base (run ``polish_pass`` round 5,
 extracted, slow corner, ``scripts/clock_tree_check.tcl``): the 7,092
-``core_clk`` sinks arrive from 2.190 ns (``rtdesc`` A_CLK) to 3.168 ns,
-mean 2.668 ns, skew 0.978 ns. On the revisions' layouts (runs
-``release_eco1`` attempt 7 and ``release_eco2`` attempt 2, 7,099 sinks with
-the new flops) the same check reads 3.296 / 1.071 ns and 3.247 / 1.045 ns. The SRAM clock pins are set about 0.3 ns ahead of the registers'
+``core_clk`` sinks arrive from 2.195 ns (``rtdesc`` A_CLK) to 3.172 ns,
+mean 2.652 ns, skew 0.977 ns. On the revisions' layouts (runs
+``release_eco1`` attempt 8 and ``release_eco2`` attempt 3, 7,099 sinks with
+the new flops) the same check reads 3.564 / 1.291 ns and ECO2_CLOCK, later
+than the base because their ECO rerouted a clock trunk net (run record
+``release_revisions``). The SRAM clock pins are set about 0.3 ns ahead of the registers'
 mean on purpose (their read paths bind and their input hold is met by delay
 cells). Until the tree meets its targets, the MAC and the modulator should
 balance to the port flops' own latencies, which the block's Liberty views

@@ -350,3 +350,44 @@ wires in the reopen pass, and a clock net loses them only where its own pins
 change. That change came after both revisions' runs here and has not been
 run; it also touches the polish rounds of the base, so the next full run
 carries it.
+
+Sign-off of ``ufa_eco1`` attempt 8 in full: SIGNOFF OPEN, 27 groups pass
+(equiv, rtl, gatesim 22 of 22, power 19.43 mW, IR, frozen 6 of 6 against the
+round-5 base, routing, antenna, DRC, LVS, mutants among them); open: slack
+and electrical as above, and goals (``cells_disturbed`` 818 against 300).
+Project checks, the commands of ``ufa_eco1-checks`` one by one: scan shift
+PASS (8 chains, 4 loads of 1,016 shifts, 0 errors; the seven new flops all
+joined chain 3), clock tree FAIL 3.564 / 1.291 ns (latest
+``fb0.a_write_data[11]``, later than the base's 3.172 ns through the
+rerouted trunk net), TopMetal2 PASS (0 of 540,568 shapes), four-state reset
+PASS, idle power PASS 7.5% (idle 4.159 mW, load 55.600 mW). Views by
+``make -o ufa_eco1-finish ufa_eco1-views THREADS=8``.
+
+``ufa_eco2``, attempt 3 (``make ufa_eco2-gds THREADS=8`` with
+``ufa_eco1_START_FINAL_TARGET=`` empty, so that make did not walk the base's
+stage chain): the patch is unchanged (160 gates). On ``ufa_eco1`` attempt 8
+(start -2.365 ns, hold -0.126 ns at fast, 13 slew and 4 load pins on the
+stage's reading of that extraction) it created 160 cells and swept 74; the
+first round read -2.458 ns, -1.815 ns after ``repair_timing``, and -2.029
+ns once legalized. Rounds 2 and 3 ran no timing repair, since the stage
+repairs only misses worse than its start's. Disturbance before antennas:
+194 added, 10 moved, 15 resized, 77 removed, 4,174 nets with changed
+wiring (3,248 reopened). The settle stage added 29 diodes in two passes; 0
+antenna nets, 0 open nets, 0 markers.
+
+Sign-off (``signoff run signoff/ufa_eco2.toml -j 6 --record``): SIGNOFF
+FAIL, 27 groups pass (equiv, rtl, gatesim 22 of 22, power 19.48 mW, IR,
+frozen 5 of 5 against ``ufa_eco1``, routing, antenna, DRC, LVS, mutants). The
+one failed group is goals, and only because the pending row for the
+disturbance goal covered nothing: ``cells_disturbed`` is 204 against 300,
+so that row is removed. Open under their rows: setup -3.191 ns at slow on
+117 endpoints (worst ``queue_writer.stored_count[17]_reg`` to
+``packer.u_select.eval_close_new_reg``), hold -0.120 ns at fast on 35 scan
+inputs (the same paths as ``ufa_eco1``'s) and -0.024 ns at typical on 4,
+and electrical (16 slew and 4 load pins at slow, 2 and 1 at typical, 1 slew
+pin at fast). Recovery, which attempt 2 missed, is met.
+
+Project checks, the commands of ``ufa_eco2-checks`` one by one: scan shift
+PASS (8 chains, 4 loads of 1,016 shifts, 0 errors), clock tree FAIL 3.548 /
+1.295 ns, TopMetal2 PASS (0 of 544,306 shapes), XCHECK_IDLE. Views by
+``make -o ufa_eco2-finish ufa_eco2-views THREADS=8``.

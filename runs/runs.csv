@@ -95,3 +95,7 @@ polish_pass,354788d,polish round 5,0.111,,0.100,,0,,"polish_gates.tcl: clock gat
 polish_pass,354788d,signoff ufa (round 5),-0.180,-0.298,0.075,,0,,"SIGNOFF OPEN: 27 pass (drc, lvs, routing, antenna, ir, power 19.31 mW, gatesim 22/22, equiv, rtl, mutants, clocks); open: slack (3 endpoints, worst retransmit.pick_index[1] to rtdesc_address[3]), electrical (3 SRAM A_DIN slew; fb0.a_write_data[21] Q 341 fF, fb2 B_DOUT[25] 68.8 fF)"
 polish_pass,5b2ca19,back checks (round 5),,,,,,,"clock tree FAIL 3.172/0.977; scan shift final PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 532,028; strap case fails); idle power PASS 7.4% (idle 4.099, load 55.300 mW; swapped fails) after the VCD scope filter (read_vcd had stopped on stoll); the commands of back.mk run one by one"
 release_eco1,354788d,revision ECO (attempt 8),-0.634,,0.075,,0,,"on round 5: 672 created, 506 swept; three legalize-and-repair rounds, -0.634 estimate; 813 added, 5 moved, 12 resized; 6,659 nets reopened over changed cells; settle 44 diodes, 0 antenna, 0 open, 0 markers"
+release_eco1,354788d,signoff ufa_eco1 (attempt 8),-2.365,-28.03,-0.126,,0,,"SIGNOFF OPEN: 27 pass (equiv, rtl, gatesim 22/22, power 19.43 mW, ir, frozen 6/6, drc, lvs, routing); open: slack (53 setup endpoints; hold -0.126 fast on 35 scan inputs, -0.048 typical on 5, from a clock trunk net rerouted by the ECO, 137 to 336 fF), electrical (13/3), goals (cells_disturbed 818)"
+release_eco1,5b2ca19,revision checks (attempt 8),,,,,,,"scan shift PASS (8 chains, 0 errors, chain 3 at 1,016); clock tree FAIL 3.564/1.291; TopMetal2 PASS (0 of 540,568); xcheck PASS; idle power PASS 7.5% (idle 4.159, load 55.600 mW)"
+release_eco2,354788d,revision ECO (attempt 3),-2.029,,-0.126,,0,,"on ufa_eco1 attempt 8 (start -2.365): 160 created, 74 swept; -1.815 after repair, -2.029 legalized; 194 added, 10 moved, 15 resized; settle 29 diodes, 0 antenna, 0 open, 0 markers"
+release_eco2,354788d,signoff ufa_eco2 (attempt 3),-3.191,-59.31,-0.120,,0,,"SIGNOFF FAIL only on a stale pending row (goals: cells_disturbed 204, met; row removed): 27 pass (equiv, rtl, gatesim 22/22, power 19.48 mW, ir, frozen 5/5, drc, lvs, routing); open: slack (117 setup endpoints; hold -0.120 fast on 35, -0.024 typical on 4), electrical (16/4 slow)"

@@ -30,20 +30,20 @@ ufa_eco1,bench_idle_start_ns,235401
 ufa_eco1,bench_load_end_ns,235053
 ufa_eco1,bench_load_start_ns,176442
 ufa_eco1,bench_window_fragments,64
-ufa_eco1,cell_area_um2,1.01217e+06
-ufa_eco1,cells_disturbed,800
+ufa_eco1,cell_area_um2,1.01556e+06
+ufa_eco1,cells_disturbed,818
 ufa_eco1,core_area_um2,3.70887e+06
 ufa_eco1,die_area_um2,3.79318e+06
 ufa_eco1,excepted_endpoints,4954
 ufa_eco1,exceptions,16
-ufa_eco1,hold_slack_ns,0.057303
+ufa_eco1,hold_slack_ns,-0.12598
 ufa_eco1,max_delays_ns,8.695
 ufa_eco1,period_ns,8.695
-ufa_eco1,power_mw,19.3512
-ufa_eco1,setup_slack_ns,-2.05825
+ufa_eco1,power_mw,19.4269
+ufa_eco1,setup_slack_ns,-2.36543
 ufa_eco1,synth_cells,48865
 ufa_eco1,timed_endpoints,35067
-ufa_eco1,wire_length_um,3.70089e+06
+ufa_eco1,wire_length_um,3.7141e+06
 ufa_eco2,bench_burst_stall_cycles,0
 ufa_eco2,bench_cycles,28013
 ufa_eco2,bench_grant_first_word_cycles,9
@@ -53,17 +53,17 @@ ufa_eco2,bench_idle_start_ns,235331
 ufa_eco2,bench_load_end_ns,234983
 ufa_eco2,bench_load_start_ns,176442
 ufa_eco2,bench_window_fragments,64
-ufa_eco2,cell_area_um2,1.01572e+06
-ufa_eco2,cells_disturbed,375
+ufa_eco2,cell_area_um2,1.01705e+06
+ufa_eco2,cells_disturbed,204
 ufa_eco2,core_area_um2,3.70887e+06
 ufa_eco2,die_area_um2,3.79318e+06
 ufa_eco2,excepted_endpoints,4954
 ufa_eco2,exceptions,16
-ufa_eco2,hold_slack_ns,0.078396
+ufa_eco2,hold_slack_ns,-0.119897
 ufa_eco2,max_delays_ns,8.695
 ufa_eco2,period_ns,8.695
-ufa_eco2,power_mw,19.4373
-ufa_eco2,setup_slack_ns,-3.96424
+ufa_eco2,power_mw,19.4841
+ufa_eco2,setup_slack_ns,-3.19114
 ufa_eco2,synth_cells,48487
 ufa_eco2,timed_endpoints,35067
-ufa_eco2,wire_length_um,3.72016e+06
+ufa_eco2,wire_length_um,3.73312e+06

@@ -46,10 +46,10 @@ met:
 - Revisions: each patch is proved equal to its revision's netlist at every
   register, macro input and port, and both layouts pass sign-off's
   equivalence, RTL comparison, gate-level bench, frozen table, DRC and LVS.
-  Both miss setup by more than 2 ns, electrical and the disturbance goal,
-  and `ufa_eco1` now also misses hold on scan inputs, because the ECO
-  rerouted clock-tree wires that passed over its new cells (fixed in the
-  scripts after these runs, not yet run).
+  Both miss setup by more than 2 ns, hold on scan inputs and electrical;
+  `ufa_eco2` meets the disturbance goal (204 cells) and `ufa_eco1` does not
+  (818). The hold misses come from clock-tree wires that ECO 1 rerouted
+  over its new cells (fixed in the scripts after these runs, not yet run).
 
 RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
 1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
@@ -95,41 +95,56 @@ Each revision is an ECO on the final database of its start (`ufa` for
 changed logic is found by comparing the start's netlist with the new one,
 and the start netlist as patched is proved against the new netlist at every
 register's next state, macro input and output port (16,637 points, Yosys
-SAT in four parts). Points that simulation matched wrongly are found by
-that proof and take the new netlist's own logic in a second attempt: ECO 1
-had 7 (the 7 registers on which its earlier layout failed sign-off's
-equivalence), ECO 2 2 (the revision number read back). The patch is then
-mapped into the routed database, placed beside its logic and routed
-incrementally; antennas are repaired in a settle stage of their own
-(doc/eco.rst, Implementation). Both revisions of this release were built on
-the base of run `polish_pass` round 2 (run `release_eco1` attempt 7 and
-`release_eco2` attempt 2, scripts of commits 966d446 to 5ab3bc9;
-runs/release_revisions.rst).
+SAT in four parts). The patch is then mapped into the routed database,
+legalized and repaired in three rounds, routed incrementally and settled
+(doc/eco.rst, Implementation). Both revisions below were built on the base
+of run `polish_pass` round 5 (run `release_eco1` attempt 8 and
+`release_eco2` attempt 3, scripts of commit 354788d; runs/release_revisions.rst)
+from the ECO patches as they stood before commit 26b1748.
 
 | target | limit | `ufa_eco1` | `ufa_eco2` | source |
 |---|---|---|---|---|
 | bench with the revision's cases (lock, design, bench) | all pass | pass, 15 of 15 | pass, 15 of 15 | sign-off bench, CI |
 | patch proved against the patched RTL's synthesis | proved | proved at 16,637 points: 665 gates and 7 flops | proved at 16,637 points: 160 gates | `ufa_eco1-patch`, `ufa_eco2-patch` |
 | final netlist against patched RTL and its synthesis | proved | pass (equiv, rtl) | pass (equiv, rtl) | equiv, rtl |
-| gate-level bench, power, IR drop | pass | 22 of 22; 19.35 mW; pass | 22 of 22; 19.44 mW; pass | gatesim, power, ir |
+| gate-level bench, power, IR drop | pass | 22 of 22; 19.43 mW; pass | 22 of 22; 19.48 mW; pass | gatesim, power, ir |
 | frozen table against the start (ports, pins, outline, clock tree) | equal | pass, 6 of 6 | pass, 5 of 5 | frozen |
 | routing, antennas, DRC, LVS | clean, no waiver | clean | clean | routing, antenna, drc, lvs |
-| cells added plus moved | at most 300 | **800** | **375** (323 added and 48 moved before the antenna diodes; most of them repair what ECO 1 left) | goals |
-| setup, slow, extracted | 0 ns | **-2.058 ns**, 35 endpoints (stage estimate -0.286) | **-3.964 ns**, 61 endpoints (stage estimate -1.302); recovery **-0.079 ns** on 15 reset endpoints | slack |
-| slew / load, slow | Liberty and SDC | **18 / 6 pins** | **7 / 2 pins** | electrical |
-| sign-off run | SIGNOFF PASS | **FAIL**: 22 groups pass; it failed only on its stale pending rows for equiv, rtl, gatesim, power and ir (now removed); open: slack, electrical, goals | **FAIL**: 27 groups pass (equiv, rtl, gatesim, power, ir, frozen, DRC, LVS, routing among them); failed: slack, electrical, goals | runs/signoff.csv |
-| project checks | as the base | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.296 / 1.071 ns; TopMetal2 PASS; four-state reset PASS; idle power PASS 7.4% | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.247 / 1.045 ns; TopMetal2 PASS; four-state reset PASS; idle power PASS 7.5% | the commands of `make ufa_eco1-checks`, run one by one |
+| cells added plus moved | at most 300 | **818** | 204, met | goals |
+| setup, slow, extracted | 0 ns | **-2.365 ns**, 53 endpoints (stage estimate -0.634) | **-3.191 ns**, 117 endpoints (stage estimate -2.029; the start misses by 2.365) | slack |
+| hold, every corner | 0 ns | **-0.126 ns** at fast on 35 scan inputs, -0.048 ns at typical on 5 | **-0.120 ns** at fast on 35 scan inputs (inherited), -0.024 ns at typical on 4 | slack |
+| slew / load, slow | Liberty and SDC | **13 / 3 pins** | **16 / 4 pins** (and 2 / 1 at typical, 1 slew pin at fast) | electrical |
+| sign-off run | SIGNOFF PASS | **OPEN**: 27 groups pass; open: slack, electrical, goals | **FAIL** only on its stale pending row for the disturbance goal, which passes (row removed): 27 groups pass; open: slack, electrical | runs/signoff.csv |
+| project checks | as the base | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.564 / 1.291 ns; TopMetal2 PASS (0 of 540,568); four-state reset PASS; idle power PASS 7.5% | ECO2_CHECKS | the commands of `make ufa_eco1-checks`, run one by one |
 
-The ECO 1 setup miss is in the patch itself: its worst path runs through 30
-levels of new gates (the cones are mapped for area) whose cells sit at the
-centroid of their connections, so weak gates drive long wires; a polish
-round on its extraction, run as a probe, reached only -1.288 ns before
-routing. ECO 2 starts from that layout and its stage repairs what it
-inherits, which is most of its disturbance.
+Two causes of the revisions' timing misses were read from these runs, and
+both are fixed in the scripts and RTL at the head but not yet run through a
+layout:
+
+- Hold: the ECO's reopen pass rerouted clock-tree nets whose wires lay over
+  new cells. One trunk net, driven by `delaybuf_159_core_clk`, grew from 137
+  to 336 fF at fast, so the queue writer's flops are clocked 0.22 ns later
+  and 35 scan inputs miss hold. Clock nets now keep their wires
+  (flow/scripts/wire_reopen.tcl).
+- Setup: the ECO 1 RTL compared `stored_count` in the queue writer and took
+  the turn test from the queue choice, so about 30 levels of patch logic lie
+  before the fragment sizing, and weak patch gates drive long wires. Commit
+  26b1748 takes the third-frame bits from flops and forms the turn test
+  beside the encoder (38 to 31 levels in a quick synthesis). It was proved
+  equal to the earlier ECO 1 RTL over the whole top with Yosys (`equiv_make`,
+  `equiv_simple`, `equiv_induct`; 13,993 points, none unproved, with the
+  SRAMs and clock gates as black boxes and one compare output on the old
+  side named by hand; that script is not in the repository), and both
+  revision benches pass on it. The layouts of both revisions must be built
+  again from it; the `[frozen]` exceptions of signoff/ufa_eco1.toml already
+  name its twelve new flops.
 
 The sign-off command has not been run on any level from a clean checkout
 with `make signoff` in one go; each level's figures come from the stages
 run one after another in one build folder, which is what `make signoff` runs.
+That build folder's early base stages were run again at four threads by
+mistake after the round-5 layout was made (runs/polish_pass.rst), so the
+next base run starts from an empty build folder.
 
 Closed:
 
@@ -143,33 +158,39 @@ Closed:
 - constraints for `func` and `shift`, synthesis, floorplan, scan, grid,
   placement, scan stitching, clock gate copies, clock tree with the SRAM
   branch, routing, the incremental routed ECO, the open-net, router-marker,
-  settle and two polish rounds, fill, GDS and the hand-off views by make;
-- the patched sources, synthesis and proved patches of both revisions; the
-  `ufa_eco1` layout equal to its RTL (sign-off equiv, rtl, gatesim);
-- routing, DRC and LVS of the base and of `ufa_eco1` clean with no waiver;
-- clock-pin slew at typical.
+  settle and five polish rounds, fill, GDS and the hand-off views by make;
+- the patched sources, synthesis and proved patches of both revisions, and
+  both revision layouts equal to their RTL (sign-off equiv, rtl, gatesim);
+- routing, DRC and LVS of the base and of both revisions clean with no
+  waiver;
+- clock-pin slew at typical; hold of the base at every corner; the base's
+  idle power, scan shift, TopMetal2 and four-state reset checks.
 
 Open (each in signoff/pending with its figure, cause and attempts):
 
-- base setup -0.266 ns on 4 endpoints at slow: the launch side of the worst
-  path is the retransmit gate's late subtree (the clock tree miss) and a Q
-  net that the second round rerouted; a third round reads -0.090 ns on 2
-  endpoints (probe, not signed off);
-- base slew (3 SRAM data inputs) and load (3 SRAM data outputs) at slow:
-  nets that the round's own edits changed; the third round's probe leaves
-  1 load pin;
-- clock insertion and skew 3.168 / 0.978 ns over 2.7 and 0.6 ns: a third of
+- base setup -0.180 ns on 3 endpoints at slow (`retransmit.rtdesc_address[3]`):
+  rounds 4 and 5 both end there from different starts and each round's
+  estimate read setup met; the rounds' reopen pass (2,457 nets in round 5)
+  did not spare clock nets, which in a revision moved a trunk net's clock
+  by 0.22 ns, so the rounds must run again with clock nets kept before the
+  cause is settled;
+- base slew (3 SRAM data inputs) and load (1 SRAM output, 1 flop output) at
+  slow: nets that the round's own edits rerouted;
+- clock insertion and skew 3.172 / 0.977 ns over 2.7 and 0.6 ns: a third of
   the register sinks arrive after 2.7 ns, so the tree as built is late as a
-  whole (14 delay buffers on the free branch to meet the gated ones), and
-  the retransmit gate's subtree runs 400 um north and back; a rebuilt tree
-  needs a full run;
-- `ufa_eco1` setup -2.058 ns and electrical 18 / 6 pins, `ufa_eco2` setup
-  -3.964 ns, recovery -0.079 ns and electrical 7 / 2 pins: the patches'
-  deep area-mapped logic placed at centroids; a delay-mapped patch and
-  placement by the placer instead of centroids are the next steps;
-- ECO disturbance: ECO 1 800 cells added or moved, ECO 2 375,
-  against 300;
-- the hand-off views of the base and both revisions were built by make on these layouts (`views`, `ufa_eco1-views`, `ufa_eco2-views`); `make handoff` and `make signoff` from a clean checkout were not run;
+  whole (14 delay buffers on the free branch to meet the gated ones); a
+  rebuilt tree needs a full run;
+- both revisions' setup, hold and electrical, and `ufa_eco1`'s disturbance,
+  as in the table above;
+- scan balance of the revisions: the ECO stage puts each new flop on its
+  nearest flop's chain, so ECO 1's seven flops all joined chain 3 (1,016
+  flops against at most 1,010 on the others); doc/eco.rst asks for them to
+  be spread over chains 0 to 6;
+- the hand-off views of the base and both revisions were built by make on
+  these layouts (`make -o finish views`, `make -o ufa_eco1-finish -o
+  ufa_eco2-finish ufa_eco1-views ufa_eco2-views`, each corner in a session
+  of its own); `make handoff` and `make signoff` from a clean checkout were
+  not run;
 - a run of frames of 1 to 7 bytes back to back stalls the egress (`make
   short-frames`, a listed failing case); the selector's fix is not taken on
   the frozen RTL;
