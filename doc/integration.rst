@@ -108,7 +108,7 @@ extracted, slow corner, ``scripts/clock_tree_check.tcl``): the 7,092
 ``core_clk`` sinks arrive from 2.195 ns (``rtdesc`` A_CLK) to 3.172 ns,
 mean 2.652 ns, skew 0.977 ns. On the revisions' layouts (runs
 ``release_eco1`` attempt 8 and ``release_eco2`` attempt 3, 7,099 sinks with
-the new flops) the same check reads 3.564 / 1.291 ns and ECO2_CLOCK, later
+the new flops) the same check reads 3.564 / 1.291 ns and 3.548 / 1.295 ns, later
 than the base because their ECO rerouted a clock trunk net (run record
 ``release_revisions``). The SRAM clock pins are set about 0.3 ns ahead of the registers'
 mean on purpose (their read paths bind and their input hold is met by delay

@@ -389,5 +389,6 @@ pin at fast). Recovery, which attempt 2 missed, is met.
 
 Project checks, the commands of ``ufa_eco2-checks`` one by one: scan shift
 PASS (8 chains, 4 loads of 1,016 shifts, 0 errors), clock tree FAIL 3.548 /
-1.295 ns, TopMetal2 PASS (0 of 544,306 shapes), XCHECK_IDLE. Views by
+1.295 ns, TopMetal2 PASS (0 of 544,306 shapes), four-state
+reset PASS, idle power PASS 7.4% (idle 4.159 mW, load 55.900 mW). Views by
 ``make -o ufa_eco2-finish ufa_eco2-views THREADS=8``.

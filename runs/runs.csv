@@ -99,3 +99,4 @@ release_eco1,354788d,signoff ufa_eco1 (attempt 8),-2.365,-28.03,-0.126,,0,,"SIGN
 release_eco1,5b2ca19,revision checks (attempt 8),,,,,,,"scan shift PASS (8 chains, 0 errors, chain 3 at 1,016); clock tree FAIL 3.564/1.291; TopMetal2 PASS (0 of 540,568); xcheck PASS; idle power PASS 7.5% (idle 4.159, load 55.600 mW)"
 release_eco2,354788d,revision ECO (attempt 3),-2.029,,-0.126,,0,,"on ufa_eco1 attempt 8 (start -2.365): 160 created, 74 swept; -1.815 after repair, -2.029 legalized; 194 added, 10 moved, 15 resized; settle 29 diodes, 0 antenna, 0 open, 0 markers"
 release_eco2,354788d,signoff ufa_eco2 (attempt 3),-3.191,-59.31,-0.120,,0,,"SIGNOFF FAIL only on a stale pending row (goals: cells_disturbed 204, met; row removed): 27 pass (equiv, rtl, gatesim 22/22, power 19.48 mW, ir, frozen 5/5, drc, lvs, routing); open: slack (117 setup endpoints; hold -0.120 fast on 35, -0.024 typical on 4), electrical (16/4 slow)"
+release_eco2,be73cfa,revision checks (attempt 3),,,,,,,"scan shift PASS (8 chains, 0 errors); clock tree FAIL 3.548/1.295; TopMetal2 PASS (0 of 544,306); xcheck PASS; idle power PASS 7.4% (idle 4.159, load 55.900 mW)"

@@ -115,7 +115,7 @@ from the ECO patches as they stood before commit 26b1748.
 | hold, every corner | 0 ns | **-0.126 ns** at fast on 35 scan inputs, -0.048 ns at typical on 5 | **-0.120 ns** at fast on 35 scan inputs (inherited), -0.024 ns at typical on 4 | slack |
 | slew / load, slow | Liberty and SDC | **13 / 3 pins** | **16 / 4 pins** (and 2 / 1 at typical, 1 slew pin at fast) | electrical |
 | sign-off run | SIGNOFF PASS | **OPEN**: 27 groups pass; open: slack, electrical, goals | **FAIL** only on its stale pending row for the disturbance goal, which passes (row removed): 27 groups pass; open: slack, electrical | runs/signoff.csv |
-| project checks | as the base | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.564 / 1.291 ns; TopMetal2 PASS (0 of 540,568); four-state reset PASS; idle power PASS 7.5% | ECO2_CHECKS | the commands of `make ufa_eco1-checks`, run one by one |
+| project checks | as the base | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.564 / 1.291 ns; TopMetal2 PASS (0 of 540,568); four-state reset PASS; idle power PASS 7.5% | scan shift PASS (8 chains, 0 errors); clock tree **FAIL** 3.548 / 1.295 ns; TopMetal2 PASS (0 of 544,306); four-state reset PASS; idle power PASS 7.4% | the commands of `make ufa_eco1-checks`, run one by one |
 
 Two causes of the revisions' timing misses were read from these runs, and
 both are fixed in the scripts and RTL at the head but not yet run through a
