@@ -15,8 +15,8 @@ buffer (four 2P 512x32), the retransmit store (two 1P 512x64), its descriptors
 
 ![Final layout](doc/img/ufa_final.png)
 
-The picture is the final layout of the base, run `polish_pass` round 2
-(scripts of commit 966d446): frame buffer column west of centre with
+The picture is the final layout of the base, run `polish_pass` round 5
+(scripts of commit 354788d): frame buffer column west of centre with
 channels A and B, the retransmit column east with channel C between `rt0`
 and `rt1`, `rtdesc` north, `prof` south. The bands behind the macros'
 backs, under placement blockages, hold only fill. doc/img/ufa_clock.png
@@ -26,7 +26,10 @@ scripts/layout_picture.py and scripts/clock_picture.py.
 ## Status: release 1.0
 
 Release 1.0 is the best state after the listed misses. **No level is signed
-off.** The base's last sign-off run (run `polish_pass` round 5, the layout
+off.** The figures below come from runs on the scripts of commit 354788d,
+recorded at commits 5b2ca19 to f931ffe; the head's ECO 1 RTL (commit
+26b1748) and reopen pass (commit 5b2ca19) are newer than the revision
+layouts and have not been run through a layout. The base's last sign-off run (run `polish_pass` round 5, the layout
 of the scripts of commit 354788d) ends SIGNOFF OPEN: 27 groups pass and only
 setup and electrical stay open under their pending rows. What is and is not
 met:
