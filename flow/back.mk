@@ -39,7 +39,10 @@ export POLISH_CLOCK_GROUP     = 60
 # nets read short of their routed wires (run polish_pass: an enable net estimated under its 300 fF limit was
 # 443 fF once routed)
 export POLISH_DESIGN_MARGIN   = 20
-POLISH_SETTINGS := POLISH_CLOCK_SLEW POLISH_CLOCK_GROUP POLISH_DESIGN_MARGIN
+# Setup is repaired to this margin on each round's estimates: changed nets are estimated from placement, and
+# rounds 4 and 5 of run polish_pass read +0.063 and +0.111 ns there and -0.180 ns at sign-off once routed
+export POLISH_SETUP_MARGIN    = 0.3
+POLISH_SETTINGS := POLISH_CLOCK_SLEW POLISH_CLOCK_GROUP POLISH_DESIGN_MARGIN POLISH_SETUP_MARGIN
 BACK_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS)'
 ECO_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS)'
 POLISH_STAGE := python3 flow/stage.py --settings '$(SETTINGS) $(BACK_SETTINGS) $(ECO_SETTINGS) $(POLISH_SETTINGS)'
@@ -190,16 +193,15 @@ polish4: polish3
 # FIFTH POLISH ROUND
 # Round 4 read setup -0.180 ns at sign-off on the path that every round had named
 # (retransmit.ack_pipe.candidate_index[0] to rtdesc_address[3]): its launch gate copy hangs on a leaf 600 um
-# from its driver, with 0.86 ns of slew at its CLK pin. This round runs polish_gates.tcl, the polish script with
-# clock gate CLK pins among the clock sinks and a repeater on far groups; rounds 1 to 4 keep the script that they
-# ran with, so that they need not run again.
+# from its driver, with 0.86 ns of slew at its CLK pin. Clock gate CLK pins have since counted among the clock
+# sinks of every round (polish.tcl), with a repeater on far groups.
 polish5: polish4
 	INPUT_DB=$(FLOW_BUILD)/polish4.odb STAGE_DB=$(FLOW_BUILD)/polish5.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish5_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish5_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish5_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish5.stamp --log $(FLOW_BUILD)/polish5.log \
-	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/polish_gates.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
-	  --outputs $(FLOW_BUILD)/polish5.odb -- $(OPENROAD) flow/scripts/polish_gates.tcl
+	  --outputs $(FLOW_BUILD)/polish5.odb -- $(OPENROAD) flow/scripts/polish.tcl
 
 # FINAL DATABASE AND HAND-OFF VIEWS
 finish: polish5

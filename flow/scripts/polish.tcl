@@ -4,11 +4,11 @@
 #   release_pass: clknet_4_14__leaf_core_clk_regs, 427 ps at typical against 150). Each group of far sinks gets a
 #   buffer of its own beside it.
 # - slew and load, read on the extraction: an SRAM input takes a buffer beside the pin (18 A_DIN pins over the
-#   macros' 0.6 ns in run release_pass); a driver over its load limit takes a strong one beside it that drives the
+#   macros' 0.6 ns in run release_pass), and so does each SRAM pin within POLISH_DESIGN_MARGIN of its limit; a driver over its load limit takes a strong one beside it that drives the
 #   whole net; where the net is a shared clock gate enable, each gate also takes a buffer beside its GATE pin
 #   (fanout24763, a buf_1 on the shared enable of clock gate _83201_ and its six copies, 427 fF, which also costs
 #   the worst setup paths 1.98 ns). Then the resizer's repair_design with a margin.
-# - setup and hold by the resizer, with the margins of the routed ECO.
+# - setup by the resizer to POLISH_SETUP_MARGIN, hold to the routed ECO's margin.
 # Kept nets keep their extraction; each net that an edit changes is estimated from placement on its own (the
 # first version read the extraction back after its edits, so a changed net that kept its name was timed on its old
 # wire; it passed on that and missed by 1.4 ns at sign-off).
@@ -86,6 +86,29 @@ proc violators {check} {
     return [lsort -unique $pins]
 }
 
+# SRAM pins within margin percent of their slew or load limit, from a report of the worst pins of check_types
+# (printed to four digits, since the macros' 64 fF reads 0.06 pF at two). Each round's routing moved SRAM pins that
+# it had not touched over their limits (run polish_pass: A_DIN[26] of fb0 and fb2 mended in round 5, A_DIN[2] of
+# fb2 and A_DIN[29] of fb3 over at its sign-off, and B_DOUT[25] of fb2 over its load), so these get their
+# buffer before they miss.
+proc near_macro_pins {check margin} {
+    set_cmd_units -digits 4
+    sta::redirect_string_begin
+    report_check_types $check -max_count 2000
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+            continue
+        }
+        if {$slack >= $limit * $margin / 100.0} continue
+        if {[[[[db_iterm $pin] getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 proc db_iterm {pin_name} {
     set pin [get_pins $pin_name]
     if {[llength $pin] != 1} {
@@ -122,12 +145,23 @@ foreach net [$block getNets] {
 # Register clock pins whose slew at slow exceeds POLISH_CLOCK_SLEW (typical reads about 0.8 of slow on these
 # leaves in run release_pass, so 0.15 ns at slow leaves the 150 ps limit a margin). On each such leaf the
 # register sinks are grouped: a sink joins the first group whose first sink is within POLISH_CLOCK_GROUP um, and
-# each group farther than that from the leaf's driver gets a buffer at its centre.
+# each group farther than that from the leaf's driver gets a buffer at its centre. Clock gate CLK pins count as
+# sinks too: in run polish_pass, round 4, one leaf of the retransmit gate ran from (855, 839) um to gate copies
+# at (406, 574) and (1,143, 1,459) um, 0.86 ns of slew at their CLK pins, and launched the worst setup path 0.92 ns
+# late.
 set leaves [dict create]
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction == input"] {
     if {![get_property $pin is_register_clock]} continue
     if {[get_property $pin slew_max] > $::env(POLISH_CLOCK_SLEW)} {
         dict set leaves [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[get_property [sta_pin $iterm] slew_max] > $::env(POLISH_CLOCK_SLEW)} {
+        dict set leaves [[$iterm getNet] getName] 1
     }
 }
 set reach [expr {$::env(POLISH_CLOCK_GROUP) * $dbu}]
@@ -139,7 +173,7 @@ foreach name [lsort [dict keys $leaves]] {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] && ![$master isBlock]} continue
+        if {![$master isSequential] && ![$master isBlock] && [$master getName] ne $::env(CLOCK_GATE_CELL)} continue
         lassign [pin_center $iterm] x y
         lappend sinks [list $iterm $x $y [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]]
     }
@@ -173,9 +207,20 @@ foreach name [lsort [dict keys $leaves]] {
         if {$gap <= $reach} continue
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [microns $centre] \
             -buffer_name "polish_clock_buffer_$clock_buffers" -net_name "polish_clock_net_$clock_buffers"
-        puts [format "clock leaf %-50s group of %d sinks %7.1f um from its driver: polish_clock_buffer_%d" \
-            $name [llength $group] [expr {double($gap) / $dbu}] $clock_buffers]
+        set buffer [[driver_of [[lindex $group 0 0] getNet]] getInst]
+        puts [format "clock leaf %-50s group of %d sinks %7.1f um from its driver: %s" \
+            $name [llength $group] [expr {double($gap) / $dbu}] [$buffer getName]]
         incr clock_buffers
+
+        # A group more than four reaches away also gets a repeater halfway to its buffer
+        if {$gap > 4 * $reach} {
+            set middle [list [expr {([lindex $centre 0] + [lindex $driver 0]) / 2}] \
+                [expr {([lindex $centre 1] + [lindex $driver 1]) / 2}]]
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [sta_pin [$buffer findITerm A]] -location [microns $middle] \
+                -buffer_name "polish_clock_buffer_$clock_buffers" -net_name "polish_clock_net_$clock_buffers"
+            puts "  repeater polish_clock_buffer_$clock_buffers halfway"
+            incr clock_buffers
+        }
     }
 }
 puts "Clock sink buffers: $clock_buffers on [dict size $leaves] leaves"
@@ -187,7 +232,9 @@ report_stage clock
 set inputs {}
 set drivers [dict create]
 foreach check {-max_slew -max_capacitance} {
-    foreach pin_name [violators $check] {
+    set near [near_macro_pins $check $::env(POLISH_DESIGN_MARGIN)]
+    puts "SRAM pins within $::env(POLISH_DESIGN_MARGIN)% of their limit ($check): [llength $near]"
+    foreach pin_name [lsort -unique [concat [violators $check] $near]] {
         set iterm [db_iterm $pin_name]
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
             lappend inputs $pin_name
@@ -241,7 +288,7 @@ repair_design -slew_margin $::env(POLISH_DESIGN_MARGIN) -cap_margin $::env(POLIS
 report_stage design
 
 # SETUP AND HOLD
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(POLISH_SETUP_MARGIN) -repair_tns 100
 report_stage setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_stage hold
