@@ -226,16 +226,17 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model self-tests, `signoff run signoff/ufa.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the
-placed database and `scripts/check_floorplan.tcl` (with its bad case, which
-must fail). Build output goes to build/, which should be a link to a scratch
+lock,design,bench,coverage,mutants`, each revision's bench, the flow through
+placement, `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl` (with its bad case, which must fail). CI gives
+it `THREADS` and `SIGNOFF_CORES` from the machine's core count (at most 8 and
+12). Build output goes to build/, which should be a link to a scratch
 folder.
 
 Other targets: `make vectors` (regenerates tests/cases/*.vec), `make model`,
 `make mutants`, `make groute` (congestion probe), `make xcheck`, the back-end
 stages `make stitch gates cts route eco reroute markers settle polish polish2
-finish gds views` (`polish3` and `polish4` are further rounds outside the
-chain), the checks `make back-checks`, each revision's `make ufa_eco1-gds`
+polish3 polish4 polish5 finish gds views`, the checks `make back-checks`, each revision's `make ufa_eco1-gds`
 (stages `-rtl -synth -patch -route -settle -finish -gds`; `-polish` outside
 the chain), `ufa_eco1-views` and `ufa_eco1-checks` (and the same for `ufa_eco2`),
 `make short-frames` (a listed failing case), `make handoff` and
