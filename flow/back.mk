@@ -157,6 +157,9 @@ polish: settle
 	  --outputs $(FLOW_BUILD)/polish.odb -- $(OPENROAD) flow/scripts/polish.tcl
 
 # SECOND POLISH ROUND
+# Rounds 2 to 5 first read their input on its own extraction (polish_check.tcl); when nothing misses there, the
+# input passes through unchanged, since a round took 40 to 90 minutes (run polish_margin) and one with no miss to
+# start from only adds disturbance.
 # The same stage on the first round's result, with its own extraction: the first round's edits are timed there on
 # placement estimates, and in run polish_pass its new enable buffer's net routed to 523 fF (1.24 ns of the worst
 # path) and five SRAM outputs went over their load once its hold buffers were routed
@@ -164,9 +167,11 @@ polish2: polish
 	INPUT_DB=$(FLOW_BUILD)/polish.odb STAGE_DB=$(FLOW_BUILD)/polish2.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish2_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish2_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish2_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish2.stamp --log $(FLOW_BUILD)/polish2.log \
-	  --inputs $(FLOW_BUILD)/polish.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
-	  --outputs $(FLOW_BUILD)/polish2.odb -- $(OPENROAD) flow/scripts/polish.tcl
+	  --outputs $(FLOW_BUILD)/polish2.odb -- sh -c '\
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish2_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish.odb $(FLOW_BUILD)/polish2.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # THIRD POLISH ROUND
 # The second round left 4 setup endpoints (-0.266 ns), 3 SRAM data inputs over slew and 3 SRAM data outputs over
@@ -175,9 +180,11 @@ polish3: polish2
 	INPUT_DB=$(FLOW_BUILD)/polish2.odb STAGE_DB=$(FLOW_BUILD)/polish3.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish3_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish3_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish3_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish3.stamp --log $(FLOW_BUILD)/polish3.log \
-	  --inputs $(FLOW_BUILD)/polish2.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish2.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
-	  --outputs $(FLOW_BUILD)/polish3.odb -- $(OPENROAD) flow/scripts/polish.tcl
+	  --outputs $(FLOW_BUILD)/polish3.odb -- sh -c '\
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish3_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish2.odb $(FLOW_BUILD)/polish3.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # FOURTH POLISH ROUND
 # Round 3 left 2 setup endpoints (-0.090 ns) and 1 SRAM data output over load at slow (own report, run
@@ -186,9 +193,11 @@ polish4: polish3
 	INPUT_DB=$(FLOW_BUILD)/polish3.odb STAGE_DB=$(FLOW_BUILD)/polish4.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish4_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish4_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish4_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish4.stamp --log $(FLOW_BUILD)/polish4.log \
-	  --inputs $(FLOW_BUILD)/polish3.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish3.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
-	  --outputs $(FLOW_BUILD)/polish4.odb -- $(OPENROAD) flow/scripts/polish.tcl
+	  --outputs $(FLOW_BUILD)/polish4.odb -- sh -c '\
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish4_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish3.odb $(FLOW_BUILD)/polish4.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # FIFTH POLISH ROUND
 # Round 4 read setup -0.180 ns at sign-off on the path that every round had named
@@ -199,9 +208,11 @@ polish5: polish4
 	INPUT_DB=$(FLOW_BUILD)/polish4.odb STAGE_DB=$(FLOW_BUILD)/polish5.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish5_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish5_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish5_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish5.stamp --log $(FLOW_BUILD)/polish5.log \
-	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/polish.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
-	  --outputs $(FLOW_BUILD)/polish5.odb -- $(OPENROAD) flow/scripts/polish.tcl
+	  --outputs $(FLOW_BUILD)/polish5.odb -- sh -c '\
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish5_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish4.odb $(FLOW_BUILD)/polish5.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # FINAL DATABASE AND HAND-OFF VIEWS
 finish: polish5
