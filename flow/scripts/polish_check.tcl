@@ -1,6 +1,6 @@
 # POLISH ROUND CHECK
 # A further polish round first reads its input on its own extraction. When nothing misses there (setup at slow,
-# hold at slow and fast, slew and load, register and clock gate clock pins within POLISH_CLOCK_SLEW), the round has
+# hold at slow and fast, slew and load, register and clock gate clock pins that the round would buffer), the round has
 # nothing to mend and its input passes through unchanged: each round costs 40 to 90 minutes of routing and antenna
 # passes (run polish_margin), and a round with no miss to start from only adds disturbance.
 # Exit status 0: nothing misses. 3: something misses, and the round runs. Any other status (a crash) also makes the
@@ -34,9 +34,22 @@ if {$slew > 0} {
 if {$cap > 0} {
     lappend misses "$cap load pins"
 }
+# Only pins that the round would mend count: a clock pin over the slew limit farther than POLISH_CLOCK_GROUP from
+# its leaf's driver (a group nearer than that keeps the driver, and the round leaves it)
+proc far_from_driver {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 1
+    }
+    set a [$iterm getBBox]
+    set b [$driver getBBox]
+    set gap [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2 + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+    return [expr {$gap > $::env(POLISH_CLOCK_GROUP) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
 set clock_pins 0
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction == input"] {
-    if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $::env(POLISH_CLOCK_SLEW)} {
+    if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $::env(POLISH_CLOCK_SLEW) &&
+        [far_from_driver [sta::sta_to_db_pin $pin]]} {
         incr clock_pins
     }
 }
@@ -44,11 +57,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
     set iterm [$inst findITerm CLK]
     if {[$iterm getNet] eq "NULL"} continue
-    if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] > $::env(POLISH_CLOCK_SLEW)} {
+    if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] > $::env(POLISH_CLOCK_SLEW) && [far_from_driver $iterm]} {
         incr clock_pins
     }
 }
-puts "CHECK clock pins over $::env(POLISH_CLOCK_SLEW) ns: $clock_pins"
+puts "CHECK clock pins over $::env(POLISH_CLOCK_SLEW) ns and $::env(POLISH_CLOCK_GROUP) um from their driver: $clock_pins"
 if {$clock_pins > 0} {
     lappend misses "$clock_pins clock pins over $::env(POLISH_CLOCK_SLEW) ns"
 }
