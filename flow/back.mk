@@ -167,11 +167,12 @@ polish2: polish
 	INPUT_DB=$(FLOW_BUILD)/polish.odb STAGE_DB=$(FLOW_BUILD)/polish2.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish2_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish2_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish2_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish2.stamp --log $(FLOW_BUILD)/polish2.log \
-	  --inputs $(FLOW_BUILD)/polish.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish.odb $(FLOW_BUILD)/polish_drc.rpt flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/polish2.odb -- sh -c '\
-	  if CHECK_SPEF=$(FLOW_BUILD)/polish2_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
-	    cp $(FLOW_BUILD)/polish.odb $(FLOW_BUILD)/polish2.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish2_check.spef PREVIOUS_DRC_REPORT=$(FLOW_BUILD)/polish_drc.rpt $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish.odb $(FLOW_BUILD)/polish2.odb && \
+	    cp $(FLOW_BUILD)/polish_drc.rpt $(FLOW_BUILD)/polish2_drc.rpt; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # THIRD POLISH ROUND
 # The second round left 4 setup endpoints (-0.266 ns), 3 SRAM data inputs over slew and 3 SRAM data outputs over
@@ -180,11 +181,12 @@ polish3: polish2
 	INPUT_DB=$(FLOW_BUILD)/polish2.odb STAGE_DB=$(FLOW_BUILD)/polish3.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish3_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish3_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish3_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish3.stamp --log $(FLOW_BUILD)/polish3.log \
-	  --inputs $(FLOW_BUILD)/polish2.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish2.odb $(FLOW_BUILD)/polish2_drc.rpt flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/polish3.odb -- sh -c '\
-	  if CHECK_SPEF=$(FLOW_BUILD)/polish3_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
-	    cp $(FLOW_BUILD)/polish2.odb $(FLOW_BUILD)/polish3.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish3_check.spef PREVIOUS_DRC_REPORT=$(FLOW_BUILD)/polish2_drc.rpt $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish2.odb $(FLOW_BUILD)/polish3.odb && \
+	    cp $(FLOW_BUILD)/polish2_drc.rpt $(FLOW_BUILD)/polish3_drc.rpt; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # FOURTH POLISH ROUND
 # Round 3 left 2 setup endpoints (-0.090 ns) and 1 SRAM data output over load at slow (own report, run
@@ -193,11 +195,12 @@ polish4: polish3
 	INPUT_DB=$(FLOW_BUILD)/polish3.odb STAGE_DB=$(FLOW_BUILD)/polish4.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish4_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish4_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish4_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish4.stamp --log $(FLOW_BUILD)/polish4.log \
-	  --inputs $(FLOW_BUILD)/polish3.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish3.odb $(FLOW_BUILD)/polish3_drc.rpt flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/polish4.odb -- sh -c '\
-	  if CHECK_SPEF=$(FLOW_BUILD)/polish4_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
-	    cp $(FLOW_BUILD)/polish3.odb $(FLOW_BUILD)/polish4.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish4_check.spef PREVIOUS_DRC_REPORT=$(FLOW_BUILD)/polish3_drc.rpt $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish3.odb $(FLOW_BUILD)/polish4.odb && \
+	    cp $(FLOW_BUILD)/polish3_drc.rpt $(FLOW_BUILD)/polish4_drc.rpt; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # FIFTH POLISH ROUND
 # Round 4 read setup -0.180 ns at sign-off on the path that every round had named
@@ -208,11 +211,12 @@ polish5: polish4
 	INPUT_DB=$(FLOW_BUILD)/polish4.odb STAGE_DB=$(FLOW_BUILD)/polish5.odb CONGESTION_REPORT=$(FLOW_BUILD)/polish5_congestion.rpt \
 	  ROUTE_DRC_REPORT=$(FLOW_BUILD)/polish5_drc.rpt ANTENNA_REPORT=$(FLOW_BUILD)/polish5_antennas.rpt \
 	  $(POLISH_STAGE) $(FLOW_BUILD)/polish5.stamp --log $(FLOW_BUILD)/polish5.log \
-	  --inputs $(FLOW_BUILD)/polish4.odb flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
+	  --inputs $(FLOW_BUILD)/polish4.odb $(FLOW_BUILD)/polish4_drc.rpt flow/scripts/polish.tcl flow/scripts/polish_check.tcl flow/scripts/settle_routing.tcl flow/scripts/router_markers.tcl \
 	    flow/scripts/open_nets.tcl flow/scripts/eco_round.tcl flow/scripts/wire_reopen.tcl flow/scripts/extract.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FLOW_BUILD)/polish5.odb -- sh -c '\
-	  if CHECK_SPEF=$(FLOW_BUILD)/polish5_check.spef $(OPENROAD) flow/scripts/polish_check.tcl; then \
-	    cp $(FLOW_BUILD)/polish4.odb $(FLOW_BUILD)/polish5.odb; else $(OPENROAD) flow/scripts/polish.tcl; fi'
+	  if CHECK_SPEF=$(FLOW_BUILD)/polish5_check.spef PREVIOUS_DRC_REPORT=$(FLOW_BUILD)/polish4_drc.rpt $(OPENROAD) flow/scripts/polish_check.tcl; then \
+	    cp $(FLOW_BUILD)/polish4.odb $(FLOW_BUILD)/polish5.odb && \
+	    cp $(FLOW_BUILD)/polish4_drc.rpt $(FLOW_BUILD)/polish5_drc.rpt; else $(OPENROAD) flow/scripts/polish.tcl; fi'
 
 # FINAL DATABASE AND HAND-OFF VIEWS
 finish: polish5

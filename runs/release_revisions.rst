@@ -392,3 +392,31 @@ PASS (8 chains, 4 loads of 1,016 shifts, 0 errors), clock tree FAIL 3.548 /
 1.295 ns, TopMetal2 PASS (0 of 544,306 shapes), four-state
 reset PASS, idle power PASS 7.4% (idle 4.159 mW, load 55.900 mW). Views by
 ``make -o ufa_eco2-finish ufa_eco2-views THREADS=8``.
+
+Probe ``eco1_rework``: the reworked ECO 1 RTL on the round-5 base
+-----------------------------------------------------------------
+
+The ECO 1 RTL of commit 26b1748 (third-frame bits from flops, turn test
+beside the encoder) with the reopen pass that keeps clock nets' wires, run
+outside the chain on a copy of the round-5 base's final database (``make
+ufa_eco1-settle ECO_BUILD=<scratch> ufa_eco1_START_FINAL=<copy>
+ufa_eco1_START_FINAL_TARGET= THREADS=6``, scripts of commit 0bca046),
+while the base's polish rounds ran again beside it.
+
+- Patch: resynthesized cone of 926 gates, 671 after area resynthesis, 12 new
+  flops; proved at 16,647 points, and the broken copy fails on
+  ``cdc_read_data[0]``. The patch is no smaller than attempt 8's (665 gates,
+  7 flops): the new flops take the third-frame compare out of the path, but
+  the changed cone (``choice``, ``choice_left``, ``length_new``,
+  ``eval_frame_id``, ``eval_close_new``) is the same.
+- ECO stage: 683 cells created, 439 swept; the three rounds read -11.124,
+  -6.047 after ``repair_design``, -0.648 after ``repair_timing``, then
+  -0.766 / -0.734, -0.741 / -0.696 ns on placement estimates (attempt 8:
+  -0.634). 802 cells added, 16 moved or resized before antennas: the
+  disturbance goal (300) stays out of reach with this patch method.
+- Routing: detailed routing fell from 9,697 to 53 violations in 8
+  iterations and then stayed at 48 through 16 stubborn-tile iterations
+  (over an hour, six threads). The run was stopped there, so no routed
+  timing exists for it; whether the reworked RTL shortens the routed path
+  and whether the clock nets' kept wires remove the hold misses is not
+  known.

@@ -1,6 +1,7 @@
 # POLISH ROUND CHECK
 # A further polish round first reads its input on its own extraction. When nothing misses there (setup at slow,
-# hold at slow and fast, slew and load, register and clock gate clock pins that the round would buffer), the round has
+# hold at slow and fast, slew and load, register and clock gate clock pins that the round would buffer, router
+# markers left by the previous round), the round has
 # nothing to mend and its input passes through unchanged: each round costs 40 to 90 minutes of routing and antenna
 # passes (run polish_margin), and a round with no miss to start from only adds disturbance.
 # Exit status 0: nothing misses. 3: something misses, and the round runs. Any other status (a crash) also makes the
@@ -64,6 +65,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "CHECK clock pins over $::env(POLISH_CLOCK_SLEW) ns and $::env(POLISH_CLOCK_GROUP) um from their driver: $clock_pins"
 if {$clock_pins > 0} {
     lappend misses "$clock_pins clock pins over $::env(POLISH_CLOCK_SLEW) ns"
+}
+# Router markers that the previous round's detailed routing left (its DRC report): round 1 of run polish_margin
+# ended with 40 shorts and spacing markers in the centre band that its marker passes did not clear
+set report [open $::env(PREVIOUS_DRC_REPORT)]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "CHECK router markers in $::env(PREVIOUS_DRC_REPORT): $markers"
+if {$markers > 0} {
+    lappend misses "$markers router markers"
 }
 if {[llength $misses] == 0} {
     puts "POLISH CHECK: nothing misses, the input passes through"
