@@ -320,3 +320,49 @@ buffer at (469, 1,096 um) and back south to sinks at y = 325 to 700 um.
 Meeting 2.7 ns needs the tree built again with less padding and that
 subtree's first levels placed among its sinks: a change to the tree stage
 and a full run, not an edit on the routed layout.
+
+Run ``polish_margin``: the rounds again, with margins
+-----------------------------------------------------
+
+The base's chain from the settled route, run again (``make gds THREADS=8``)
+with the reopen pass that keeps clock nets' wires (commit 5b2ca19) and three
+changes made at its start, each from the figures of rounds 4 and 5 above:
+
+- All five rounds run one script, flow/scripts/polish.tcl, the round-5
+  version with clock gate CLK pins among the clock sinks (commit 6732e49).
+- SRAM pins within ``POLISH_DESIGN_MARGIN`` (20%) of their slew or load
+  limit get their buffer before they miss: every round's routing had moved
+  SRAM pins that it had not touched over their limits. On the round-5 final
+  this reads 12 input pins within 20% of the 0.595 ns slew limit (3 over)
+  and 6 output pins within 20% of 64 fF (own probe on its extraction).
+- Setup is repaired toward ``POLISH_SETUP_MARGIN`` = 0.3 ns on each round's
+  estimates, the gap between estimate and sign-off in rounds 4 and 5 (0.24
+  and 0.29 ns). 70 endpoints lie within 0.3 ns on the round-5 final.
+- Rounds 2 to 5 first read their input on their own extraction
+  (flow/scripts/polish_check.tcl, commits 775881f to dc0f444) and pass it
+  through unchanged when nothing misses: setup, hold, slew, load, clock pins
+  that the round would buffer, and router markers in the previous round's
+  DRC report. On the round-5 final the check reads -0.180 ns, 3 slew, 2 load
+  and 6 clock pins and exits 3 (the round runs).
+
+Before the rounds, ``make cts THREADS=8`` ran the floorplan to the clock tree
+again after the four-thread mistake above: the gate and tree databases came
+out byte-equal to the earlier eight-thread run, so the route, ECO, reroute,
+marker and settle stages kept their stamps.
+
+Round 1 (scripts of commit 6732e49, 2 h 43 min with a revision probe on six
+threads beside it): from -0.662 ns, 31 slew and 11 load pins on the settled
+route's extraction, 43 clock buffers on 8 leaves, 36 SRAM inputs and 22 SRAM
+outputs within 20% buffered, repair to +0.095 ns on estimates (it did not
+reach the 0.3 ns margin), hold repaired. 379 cells added, 47 moved or
+resized, 8,034 nets rewired. Antenna passes took 60, 14, 11 and 2 nets;
+then 40 router markers (Metal2 shorts and spacing among ordinary cells of
+``packer.u_record`` around (1,090 to 1,160, 1,280 to 1,380) um, no new cell
+there) stayed through two marker passes in each of the last two settle
+rounds. Round 2's check on round 1's database: setup -0.356 ns (the earlier
+round 1 read -0.624), hold +0.002 ns slow and +0.029 ns fast, 2 slew and 3
+load pins, 40 markers; so the estimate-to-routed gap was 0.45 ns here,
+larger than the margin. Its worst path, ``queue_writer.beat_user[1]`` to
+``fb2.a_enable_reg``, launches at 3.054 ns through a halfway repeater and a
+group buffer of the polish clock step (0.42 ns after the leaf's 2.63 ns), so
+the clock-sink buffering that mends slew also costs launch time.

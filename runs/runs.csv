@@ -90,7 +90,7 @@ polish_pass,530c775,polish round 3 (probe),-0.090,,,,0,,"round 3 on round 2, out
 polish_pass,f18f303,back checks (round 2),,,,,,,"clock tree FAIL 3.168/0.978; scan shift final PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 528,133; strap case fails); idle power PASS 7.4% (idle 4.119, load 55.300 mW; swapped windows fail)"
 eco1_legal,f76067f,ECO stage probe (legalize first),-0.936,,0.038,,,,"ufa_eco1 patch on the round-2 base, four threads, stopped before routing: three rounds of legalize, repair_design, repair_timing; -0.936 on placement estimates after the last legalization (one round: -0.671 before and -1.716 after legalization, 40-buffer rebuffer chain; -skip_buffering: -3.154)"
 polish_pass,bfde6c9,polish round 4,0.063,,0.101,,0,,"on round 3's extraction (-0.090): 1 clock buffer, load and setup repair, hold repair; 50 added; settled 0 antenna (9 diodes), 0 open, 0 markers"
-polish_pass,bfde6c9,signoff ufa (round 4, stopped),-0.180,-0.268,,,,,"stopped after slack: setup -0.180 on 4 endpoints, worst retransmit.ack_pipe.candidate_index[0] to rtdesc_address[3], launch 0.92 ns late through a gate copy 600 um down a clock leaf (0.86 ns slew at its CLK pin)"
+polish_pass,bfde6c9,signoff ufa (round 4 stopped),-0.180,-0.268,,,,,"stopped after slack: setup -0.180 on 4 endpoints, worst retransmit.ack_pipe.candidate_index[0] to rtdesc_address[3], launch 0.92 ns late through a gate copy 600 um down a clock leaf (0.86 ns slew at its CLK pin)"
 polish_pass,354788d,polish round 5,0.111,,0.100,,0,,"polish_gates.tcl: clock gate CLK pins as clock sinks, 6 buffers and 5 halfway repeaters on 2 leaves (-0.180 to -0.002 before repair); 87 added, 1 moved or resized; settled 0 antenna (12 nets in pass 1), 0 open, 0 markers"
 polish_pass,354788d,signoff ufa (round 5),-0.180,-0.298,0.075,,0,,"SIGNOFF OPEN: 27 pass (drc, lvs, routing, antenna, ir, power 19.31 mW, gatesim 22/22, equiv, rtl, mutants, clocks); open: slack (3 endpoints, worst retransmit.pick_index[1] to rtdesc_address[3]), electrical (3 SRAM A_DIN slew; fb0.a_write_data[21] Q 341 fF, fb2 B_DOUT[25] 68.8 fF)"
 polish_pass,5b2ca19,back checks (round 5),,,,,,,"clock tree FAIL 3.172/0.977; scan shift final PASS (8 chains, 0 errors); TopMetal2 PASS (0 of 532,028; strap case fails); idle power PASS 7.4% (idle 4.099, load 55.300 mW; swapped fails) after the VCD scope filter (read_vcd had stopped on stoll); the commands of back.mk run one by one"
@@ -100,3 +100,6 @@ release_eco1,5b2ca19,revision checks (attempt 8),,,,,,,"scan shift PASS (8 chain
 release_eco2,354788d,revision ECO (attempt 3),-2.029,,-0.126,,0,,"on ufa_eco1 attempt 8 (start -2.365): 160 created, 74 swept; -1.815 after repair, -2.029 legalized; 194 added, 10 moved, 15 resized; settle 29 diodes, 0 antenna, 0 open, 0 markers"
 release_eco2,354788d,signoff ufa_eco2 (attempt 3),-3.191,-59.31,-0.120,,0,,"SIGNOFF FAIL only on a stale pending row (goals: cells_disturbed 204, met; row removed): 27 pass (equiv, rtl, gatesim 22/22, power 19.48 mW, ir, frozen 5/5, drc, lvs, routing); open: slack (117 setup endpoints; hold -0.120 fast on 35, -0.024 typical on 4), electrical (16/4 slow)"
 release_eco2,be73cfa,revision checks (attempt 3),,,,,,,"scan shift PASS (8 chains, 0 errors); clock tree FAIL 3.548/1.295; TopMetal2 PASS (0 of 544,306); xcheck PASS; idle power PASS 7.4% (idle 4.159, load 55.900 mW)"
+polish_margin,6732e49,clock tree stage (rerun),,,,,,,"make cts THREADS=8 after the four-thread mistake: floorplan to gates again at eight threads, gates.odb and cts.odb byte-equal to the earlier eight-thread run, so route to settle kept their stamps"
+polish_margin,6732e49,polish round 1,-0.356,,0.002,,40,,"margins: SRAM pins within 20% of their limits buffered (36 slew, 22 load), setup repaired toward 0.3 ns (+0.095 on estimates), clock nets keep their wires; 379 added, 47 moved or resized, 8,034 nets rewired; antenna 60, 14, 11, 2 nets, then 40 router markers (Metal2 shorts and spacing in packer.u_record) that three settle rounds left; routed figures from round 2's check on its own extraction: setup -0.356 (worst fb2.a_enable_reg, launched 0.42 ns late through two polish clock buffers), hold 0.002 slow, 2 slew, 3 load pins"
+eco1_rework,0bca046,revision ECO (probe),-0.696,,0.075,,48,,"reworked ECO 1 RTL on a copy of the round-5 base, six threads: 671-gate patch and 12 flops, proved; 802 added, 16 moved or resized; -0.696 on estimates after three rounds; detailed routing stayed at 48 violations through 16 stubborn-tile iterations, stopped"
