@@ -49,11 +49,13 @@ proc wire_over_gcells {net covered} {
 # Clock nets keep theirs: routed again over the new cells of run release_eco1 (attempt 8), the net of
 # delaybuf_159_core_clk went from 137 to 336 fF at fast and reached the queue writer's gate 0.22 ns later, which
 # cost 35 hold endpoints at fast. A clock net whose own pins change loses its wires in destroy_changed_wires.
-proc reopen_wires_over {boxes label {margin 1}} {
+# Marker passes give clock_nets 1: a clock net's kept wire has no guide, so the router cannot move it off a marker
+# (round 1 of run polish_margin ended with 40 markers that its marker passes, clock wires kept, did not clear).
+proc reopen_wires_over {boxes label {margin 1} {clock_nets 0}} {
     set covered [covered_gcells $boxes $margin]
     set reopened 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || (!$clock_nets && [$net getSigType] eq "CLOCK")} continue
         if {[wire_over_gcells $net $covered]} {
             odb::dbWire_destroy [$net getWire]
             incr reopened
@@ -101,7 +103,7 @@ proc route_marker_nets {drc_report} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        reopen_wires_over $boxes markers
+        reopen_wires_over $boxes markers 1 1
         global_route -congestion_iterations 30
         clear_kept_guides
         detailed_route -droute_end_iter 15 -output_drc $drc_report -verbose 1
