@@ -500,7 +500,10 @@ scripts stay as they are.
    changed nets and on nets whose lower-layer wires lie over a new cell,
    clock nets excepted (routed again, one clock trunk net of attempt 8 grew
    from 137 to 336 fF and cost 35 hold endpoints); detailed routing, marker
-   and open-net passes follow, and the database is written before any
+   and open-net passes follow (a marker pass reopens the clock nets over its
+   markers too: a kept clock wire has no guide, so the router cannot move
+   it, and 40 markers of a polish round stood until the 28 clock nets over
+   them were reopened), and the database is written before any
    extraction. On a final database the nets carry no guides, so the
    guide test finds no net over the new cells and routing does not converge
    (runs/release_revisions.rst). The stage now decides from the nets' wire

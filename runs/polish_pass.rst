@@ -366,3 +366,21 @@ larger than the margin. Its worst path, ``queue_writer.beat_user[1]`` to
 ``fb2.a_enable_reg``, launches at 3.054 ns through a halfway repeater and a
 group buffer of the polish clock step (0.42 ns after the leaf's 2.63 ns), so
 the clock-sink buffering that mends slew also costs launch time.
+
+Round 2 of this run started from that check (clock step nothing to do,
+2 slew and 3 load pins buffered, ``repair_design`` with its margin took
+setup to -1.656 ns on estimates and ``repair_timing`` back to +0.245 ns,
+hold repaired) and was stopped in its detailed routing, for the cause below.
+
+The markers (probe ``markers_clock``, a scratch session on round 1's
+database with its DRC report, six threads): 28 clock nets have wires over
+the 40 markers. The reopen pass keeps clock nets' wires, and a kept wire
+loses its guide, so the router can neither move those wires nor route round
+them where the space is short; the marker passes had rerouted 289 other nets
+twice in each settle round without effect. With the marker pass reopening
+the clock nets over its markers as well (``reopen_wires_over`` with clock
+nets, flow/scripts/wire_reopen.tcl), one pass left 0 markers. The reopen
+over changed cells still keeps clock wires; only a marker's own gcells
+reopen them. Commit 653ca37 carries this, and since wire_reopen.tcl is an
+input of every round, the rounds run again from round 1 as run
+``polish_margin2`` (scripts of commit 653ca37, ``make gds THREADS=8``).

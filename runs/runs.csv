@@ -103,3 +103,5 @@ release_eco2,be73cfa,revision checks (attempt 3),,,,,,,"scan shift PASS (8 chain
 polish_margin,6732e49,clock tree stage (rerun),,,,,,,"make cts THREADS=8 after the four-thread mistake: floorplan to gates again at eight threads, gates.odb and cts.odb byte-equal to the earlier eight-thread run, so route to settle kept their stamps"
 polish_margin,6732e49,polish round 1,-0.356,,0.002,,40,,"margins: SRAM pins within 20% of their limits buffered (36 slew, 22 load), setup repaired toward 0.3 ns (+0.095 on estimates), clock nets keep their wires; 379 added, 47 moved or resized, 8,034 nets rewired; antenna 60, 14, 11, 2 nets, then 40 router markers (Metal2 shorts and spacing in packer.u_record) that three settle rounds left; routed figures from round 2's check on its own extraction: setup -0.356 (worst fb2.a_enable_reg, launched 0.42 ns late through two polish clock buffers), hold 0.002 slow, 2 slew, 3 load pins"
 eco1_rework,0bca046,revision ECO (probe),-0.696,,0.075,,48,,"reworked ECO 1 RTL on a copy of the round-5 base, six threads: 671-gate patch and 12 flops, proved; 802 added, 16 moved or resized; -0.696 on estimates after three rounds; detailed routing stayed at 48 violations through 16 stubborn-tile iterations, stopped"
+polish_margin,775881f,polish round 2 (stopped),0.245,,0.144,,,,"estimates only, stopped in detailed routing once the markers' cause was found: 2 slew and 3 load pins buffered, repair_design with its margin to -1.656, repair_timing to +0.245, hold repaired"
+markers_clock,6732e49,marker pass probe,,,,,0,,"scratch session on polish_margin round 1 (40 markers): 28 clock nets with wires over the markers; the marker pass with those clock nets reopened left 0 markers in one pass (two passes in each of two settle rounds with clock wires kept had left 40)"
