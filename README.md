@@ -26,13 +26,21 @@ scripts/layout_picture.py and scripts/clock_picture.py.
 ## Status: release 1.0
 
 Release 1.0 is the best state after the listed misses. **No level is signed
-off.** The figures below come from runs on the scripts of commit 354788d,
-recorded at commits 5b2ca19 to f931ffe; the head's ECO 1 RTL (commit
-26b1748) and reopen pass (commit 5b2ca19) are newer than the revision
-layouts and have not been run through a layout. The base's last sign-off run (run `polish_pass` round 5, the layout
-of the scripts of commit 354788d) ends SIGNOFF OPEN: 27 groups pass and only
-setup and electrical stay open under their pending rows. What is and is not
-met:
+off.** The signed-off figures below come from runs on the scripts of commit
+354788d, recorded at commits 5b2ca19 to f931ffe. The head's polish rounds
+(commits 6732e49 to 653ca37: SRAM pins within 20% of their limits buffered
+ahead, setup repaired toward a 0.3 ns margin, a check that passes a round
+through when nothing misses, clock nets' wires kept over changed cells and
+reopened over router markers) no longer rebuild that layout; the base's
+rounds are being run again with them (run `polish_margin2`,
+runs/polish_pass.rst) and no sign-off of that run exists yet. The first
+run of the new rounds (`polish_margin`) read -0.356 ns on its own
+extraction after round 1 (from -0.662 ns; the earlier round 1 read -0.624)
+and left 40 router markers, whose cause, clock wires that the router may
+not move, was found by probe and fixed before the rerun. The base's last
+sign-off run (run `polish_pass` round 5) ends SIGNOFF OPEN: 27 groups pass
+and only setup and electrical stay open under their pending rows. What is
+and is not met:
 
 - Met at the base: function (bench on RTL and both netlists, coverage,
   mutants, equivalence of the final netlist to RTL and to synthesis),
@@ -52,7 +60,11 @@ met:
   Both miss setup by more than 2 ns, hold on scan inputs and electrical;
   `ufa_eco2` meets the disturbance goal (204 cells) and `ufa_eco1` does not
   (818). The hold misses come from clock-tree wires that ECO 1 rerouted
-  over its new cells (fixed in the scripts after these runs, not yet run).
+  over its new cells (fixed in the scripts after these runs). A probe of the
+  reworked ECO 1 RTL on a copy of the round-5 base (`eco1_rework`,
+  runs/release_revisions.rst) gave a patch no smaller (671 gates, 12
+  flops, 818 cells disturbed) and -0.696 ns on the stage's estimates; its
+  routing did not converge before the marker fix and was stopped.
 
 RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
 1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
@@ -146,8 +158,10 @@ The sign-off command has not been run on any level from a clean checkout
 with `make signoff` in one go; each level's figures come from the stages
 run one after another in one build folder, which is what `make signoff` runs.
 That build folder's early base stages were run again at four threads by
-mistake after the round-5 layout was made (runs/polish_pass.rst), so the
-next base run starts from an empty build folder.
+mistake after the round-5 layout was made; `make cts THREADS=8` then made
+the gate and tree databases again byte-equal to the eight-thread ones, so
+the chain up to the settled route matches its stamps (runs/polish_pass.rst,
+run `polish_margin`).
 
 Closed:
 
@@ -171,12 +185,11 @@ Closed:
 
 Open (each in signoff/pending with its figure, cause and attempts):
 
-- base setup -0.180 ns on 3 endpoints at slow (`retransmit.rtdesc_address[3]`):
-  rounds 4 and 5 both end there from different starts and each round's
-  estimate read setup met; the rounds' reopen pass (2,457 nets in round 5)
-  did not spare clock nets, which in a revision moved a trunk net's clock
-  by 0.22 ns, so the rounds must run again with clock nets kept before the
-  cause is settled;
+- base setup -0.180 ns on 3 endpoints at slow (`retransmit.rtdesc_address[3]`,
+  run `polish_pass` round 5): each round's estimate read setup met and its
+  routing lost 0.24 to 0.45 ns (0.45 ns in round 1 of run `polish_margin`,
+  whose worst path launched 0.42 ns late through the round's own clock-sink
+  buffers); the rounds are being run again with margins (`polish_margin2`);
 - base slew (3 SRAM data inputs) and load (1 SRAM output, 1 flop output) at
   slow: nets that the round's own edits rerouted;
 - clock insertion and skew 3.172 / 0.977 ns over 2.7 and 0.6 ns: a third of
