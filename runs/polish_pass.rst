@@ -384,3 +384,18 @@ over changed cells still keeps clock wires; only a marker's own gcells
 reopen them. Commit 653ca37 carries this, and since wire_reopen.tcl is an
 input of every round, the rounds run again from round 1 as run
 ``polish_margin2`` (scripts of commit 653ca37, ``make gds THREADS=8``).
+
+Run ``polish_margin2``, round 1 (scripts of commit 653ca37, eight threads,
+a revision probe on six beside it): the same edits and estimates as
+``polish_margin`` round 1 (the stage is deterministic up to routing: +0.095
+ns after repair, hold repaired), the same antenna passes (60, 14, 11 nets),
+and then the same 40 markers. This time the marker passes reopened the clock
+nets over them (325 and 316 nets routed again, against 289 without), and
+still 40 markers were left after two passes; the settle stage's second
+round had taken 2 more antenna nets when this record was written, and the
+round had not ended. The probe ``markers_clock`` had cleared the same 40
+markers in one pass, in a fresh session that read round 1's written
+database; inside the round's own session, after its detailed route and
+antenna passes, the same pass does not. What differs between the two
+sessions was not traced. A marker pass in a session of its own, after the
+settle, is the next attempt that the probe supports.
