@@ -36,8 +36,10 @@ rounds are being run again with them (run `polish_margin2`,
 runs/polish_pass.rst) and no sign-off of that run exists yet. The first
 run of the new rounds (`polish_margin`) read -0.356 ns on its own
 extraction after round 1 (from -0.662 ns; the earlier round 1 read -0.624)
-and left 40 router markers, whose cause, clock wires that the router may
-not move, was found by probe and fixed before the rerun. The base's last
+and left 40 router markers. A probe in a fresh session cleared them in one
+marker pass once the 28 clock nets over them were reopened too (kept clock
+wires have no guide, so the router may not move them); inside the rerun's
+own round the same pass still left 40, for a reason not yet traced. The base's last
 sign-off run (run `polish_pass` round 5) ends SIGNOFF OPEN: 27 groups pass
 and only setup and electrical stay open under their pending rows. What is
 and is not met:
