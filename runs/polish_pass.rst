@@ -392,8 +392,9 @@ ns after repair, hold repaired), the same antenna passes (60, 14, 11 nets),
 and then the same 40 markers. This time the marker passes reopened the clock
 nets over them (325 and 316 nets routed again, against 289 without), and
 still 40 markers were left after two passes; the settle stage's second
-round had taken 2 more antenna nets when this record was written, and the
-round had not ended. The probe ``markers_clock`` had cleared the same 40
+round had taken 2 more antenna nets and its marker passes had again left
+40 when the run was stopped at the session's end (2 h 1 min in), so round
+1 has no stamp and runs again next time. The probe ``markers_clock`` had cleared the same 40
 markers in one pass, in a fresh session that read round 1's written
 database; inside the round's own session, after its detailed route and
 antenna passes, the same pass does not. What differs between the two

@@ -32,8 +32,9 @@ off.** The signed-off figures below come from runs on the scripts of commit
 ahead, setup repaired toward a 0.3 ns margin, a check that passes a round
 through when nothing misses, clock nets' wires kept over changed cells and
 reopened over router markers) no longer rebuild that layout; the base's
-rounds are being run again with them (run `polish_margin2`,
-runs/polish_pass.rst) and no sign-off of that run exists yet. The first
+rounds were run again with them (run `polish_margin2`,
+runs/polish_pass.rst), stopped in round 1, and no sign-off of that run
+exists. The first
 run of the new rounds (`polish_margin`) read -0.356 ns on its own
 extraction after round 1 (from -0.662 ns; the earlier round 1 read -0.624)
 and left 40 router markers. A probe in a fresh session cleared them in one
@@ -191,7 +192,7 @@ Open (each in signoff/pending with its figure, cause and attempts):
   run `polish_pass` round 5): each round's estimate read setup met and its
   routing lost 0.24 to 0.45 ns (0.45 ns in round 1 of run `polish_margin`,
   whose worst path launched 0.42 ns late through the round's own clock-sink
-  buffers); the rounds are being run again with margins (`polish_margin2`);
+  buffers); the rounds' rerun with margins (`polish_margin2`) was stopped in round 1;
 - base slew (3 SRAM data inputs) and load (1 SRAM output, 1 flop output) at
   slow: nets that the round's own edits rerouted;
 - clock insertion and skew 3.172 / 0.977 ns over 2.7 and 0.6 ns: a third of
