@@ -420,3 +420,7 @@ while the base's polish rounds ran again beside it.
   timing exists for it; whether the reworked RTL shortens the routed path
   and whether the clock nets' kept wires remove the hold misses is not
   known.
+- A second attempt with the marker passes that reopen clock nets (commit
+  653ca37, same patch and stage figures) stood at 48 violations again after
+  16 stubborn-tile iterations of its first detailed route, before any marker
+  pass, and was stopped at the session's end.

@@ -67,7 +67,8 @@ and is not met:
   reworked ECO 1 RTL on a copy of the round-5 base (`eco1_rework`,
   runs/release_revisions.rst) gave a patch no smaller (671 gates, 12
   flops, 818 cells disturbed) and -0.696 ns on the stage's estimates; its
-  routing did not converge before the marker fix and was stopped.
+  routing stood at 48 violations, with and without the marker fix, and
+  was stopped both times.
 
 RTL freeze is at commit 3d5c085; the outline is fixed with it: die 2,215.20 x
 1,712.34 um, core 2,195.04 x 1,689.66 um (3,708,871 um2).
