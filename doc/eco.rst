@@ -285,12 +285,12 @@ at the slow corner.
 
 Each new flop sits on an existing gated clock leaf of its own unit's gate
 that has a free sink, beside the flops of its module, so the clock tree
-gains sinks and no cells. Each joins the scan chain of its nearest flop.
-In run ``release_eco1`` (attempt 8) the seven flops of the earlier ECO 1 RTL
-all joined chain 3, which grew to 1,016 flops against 1,009 and 1,010 on the
-other core chains, so the shift takes six cycles more a load. Spreading the
-new flops over chains 0 to 6 would keep the chains within one flop of each
-other; the stage does not do that yet.
+gains sinks and no cells. Each new flop joins a chain of its clock that is
+shortest at that moment, after that chain's nearest flop on the same leaf,
+or else its nearest flop of all the shortest chains, so the chains stay
+within one flop of each other. (Joined to the nearest flop alone, the seven
+flops of an earlier ECO 1 RTL all went on chain 3, which then took six shift
+cycles more a load than the others.)
 
 
 ECO 2, opening minimum of 24 bytes
@@ -497,8 +497,8 @@ scripts stay as they are.
    into the routed database by readable edits, cells found by name: new
    gates and flops are created and connected, the changed endpoints are
    reconnected, start gates left without loads are swept, and the new flops
-   go on an existing gated leaf of the packer's clock gate and into the scan
-   chain of their nearest flop. Repairs run only where the patch leaves a
+   go on an existing gated leaf of their unit's clock gate and into a
+   shortest scan chain of their clock, after its nearest flop. Repairs run only where the patch leaves a
    miss that the start did not have, in three rounds, each on legalized
    places: new and resized cells are legalized with every other cell
    locked, then ``repair_design`` and ``repair_timing`` run on placement

@@ -194,10 +194,15 @@ while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
     incr chain_count
 }
 set chained 0
+set chain_of [dict create]
+set chain_length [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set name [dict get $successor "scan_in\[$chain\]"]
+    dict set chain_length $chain 0
     while {![string match scan_out* $name]} {
         incr chained
+        dict set chain_of $name $chain
+        dict incr chain_length $chain
         set name [dict get $successor $name]
     }
     if {$name ne "scan_out\[$chain\]"} {
@@ -580,18 +585,42 @@ foreach entry $new_flops {
     puts [format "clock %-40s leaf %-44s %6.1f um" [dict get $record name] [$best getName] [expr {double($best_gap) / $dbu}]]
 
     # SCAN
-    # The new flop follows its nearest flop on the same leaf, or else of the same clock, takes over that flop's scan
-    # path and feeds the flop's old successor. A flop of another gate's tree would bring that tree's skew into
-    # the shift path. A synchronizer's first stage feeds only its second stage, so it is passed over.
+    # The new flop joins a shortest chain of its clock, so that the chains stay within one flop of each other (in
+    # run release_eco1, attempt 8, the nearest-flop rule put all seven new flops on chain 3, six shift cycles more a
+    # load). Of the shortest chains' flops it follows its nearest on the same leaf, or else its nearest of all,
+    # takes over that flop's scan path and feeds the flop's old successor. A synchronizer's first stage feeds only
+    # its second stage, so it is passed over.
+    set shortest {}
+    set least ""
+    dict for {chain length} $chain_length {
+        set has_root 0
+        foreach name $scan_flops {
+            if {[dict exists $chain_of $name] && [dict get $chain_of $name] == $chain && [dict get $chain_root $name] eq $root} {
+                set has_root 1
+                break
+            }
+        }
+        if {!$has_root} continue
+        if {$least eq "" || $length < $least} {
+            set least $length
+            set shortest [list $chain]
+        } elseif {$length == $least} {
+            lappend shortest $chain
+        }
+    }
+    if {[llength $shortest] == 0} {
+        error "no scan chain of clock $root for [dict get $record name]"
+    }
     set same_leaf {}
     foreach iterm [$best getITerms] {
         set sink [$iterm getInst]
-        if {$sink ne $inst && [$sink findITerm SCD] ne "NULL" && [dict exists $chain_root [$sink getName]]} {
+        if {$sink ne $inst && [dict exists $chain_of [$sink getName]] && [dict get $chain_of [$sink getName]] in $shortest} {
             lappend same_leaf [$sink getName]
         }
     }
     set neighbour ""
     foreach name [expr {[llength $same_leaf] ? $same_leaf : $scan_flops}] {
+        if {![dict exists $chain_of $name] || [dict get $chain_of $name] ni $shortest} continue
         if {[dict get $chain_root $name] ne $root || [regexp $first_stage_pattern [string map {\\ {}} $name]]} continue
         set gap [distance [location [$block findInst $name]] $place]
         if {$neighbour eq "" || $gap < $neighbour_gap} {
@@ -599,6 +628,10 @@ foreach entry $new_flops {
             set neighbour_gap $gap
         }
     }
+    if {$neighbour eq ""} {
+        error "no flop of chains $shortest to follow for [dict get $record name]"
+    }
+    set chain [dict get $chain_of $neighbour]
     set name [$inst getName]
     set end [dict get $consumer $neighbour]
     [$inst findITerm SCD] connect [$end getNet]
@@ -609,9 +642,11 @@ foreach entry $new_flops {
     dict set successor $name [dict get $successor $neighbour]
     dict set successor $neighbour $name
     dict set chain_root $name $root
+    dict set chain_of $name $chain
+    dict incr chain_length $chain
     lappend scan_flops $name
-    puts [format "scan  %-40s after %-44s %6.1f um" [dict get $record name] [string map {\\ {}} $neighbour] \
-        [expr {double($neighbour_gap) / $dbu}]]
+    puts [format "scan  %-40s chain %d after %-44s %6.1f um" [dict get $record name] $chain \
+        [string map {\\ {}} $neighbour] [expr {double($neighbour_gap) / $dbu}]]
 }
 
 # SWEEP
