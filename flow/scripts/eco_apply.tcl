@@ -619,14 +619,17 @@ foreach entry $new_flops {
         }
     }
     set neighbour ""
-    foreach name [expr {[llength $same_leaf] ? $same_leaf : $scan_flops}] {
-        if {![dict exists $chain_of $name] || [dict get $chain_of $name] ni $shortest} continue
-        if {[dict get $chain_root $name] ne $root || [regexp $first_stage_pattern [string map {\\ {}} $name]]} continue
-        set gap [distance [location [$block findInst $name]] $place]
-        if {$neighbour eq "" || $gap < $neighbour_gap} {
-            set neighbour $name
-            set neighbour_gap $gap
+    foreach candidates [list $same_leaf $scan_flops] {
+        foreach name $candidates {
+            if {![dict exists $chain_of $name] || [dict get $chain_of $name] ni $shortest} continue
+            if {[dict get $chain_root $name] ne $root || [regexp $first_stage_pattern [string map {\\ {}} $name]]} continue
+            set gap [distance [location [$block findInst $name]] $place]
+            if {$neighbour eq "" || $gap < $neighbour_gap} {
+                set neighbour $name
+                set neighbour_gap $gap
+            }
         }
+        if {$neighbour ne ""} break
     }
     if {$neighbour eq ""} {
         error "no flop of chains $shortest to follow for [dict get $record name]"
