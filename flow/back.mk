@@ -220,10 +220,13 @@ polish5: polish4
 	    cp $(FLOW_BUILD)/polish4_drc.rpt $(FLOW_BUILD)/polish5_drc.rpt; else $(OPENROAD) flow/scripts/polish.tcl && $(OPENROAD) flow/scripts/marker_session.tcl; fi'
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-finish: polish5
-	INPUT_DB=$(FLOW_BUILD)/polish5.odb STAGE_DB=$(FINAL)/ufa.odb \
+# POLISH_LAST names the round whose database is finished (polish for round 1, polish2 to polish5 for the others):
+# a round took up to 115 minutes, and POLISH_LAST=polish gives a final database after the first round
+POLISH_LAST ?= polish5
+finish: $(POLISH_LAST)
+	INPUT_DB=$(FLOW_BUILD)/$(POLISH_LAST).odb STAGE_DB=$(FINAL)/ufa.odb \
 	  $(BACK_STAGE) $(FLOW_BUILD)/finish.stamp --log $(FLOW_BUILD)/finish.log \
-	  --inputs $(FLOW_BUILD)/polish5.odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
+	  --inputs $(FLOW_BUILD)/$(POLISH_LAST).odb flow/scripts/finish.tcl $(BACK_COMMON) $(CONSTRAINTS) \
 	  --outputs $(FINAL)/ufa.odb $(FINAL)/ufa.def $(FINAL)/ufa.v $(FINAL)/ufa.lef $(FINAL)/ufa_func.sdc $(FINAL)/ufa.spef \
 	    $(FINAL)/ufa_slow.spef $(FINAL)/ufa_fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl
