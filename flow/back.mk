@@ -220,8 +220,10 @@ polish5: polish4
 	    cp $(FLOW_BUILD)/polish4_drc.rpt $(FLOW_BUILD)/polish5_drc.rpt; else $(OPENROAD) flow/scripts/polish.tcl && $(OPENROAD) flow/scripts/marker_session.tcl; fi'
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-# POLISH_LAST names the round whose database is finished (polish for round 1, polish2 to polish5 for the others):
-# a round took up to 115 minutes, and POLISH_LAST=polish gives a final database after the first round
+# POLISH_LAST names the stage whose database is finished: polish5 after all rounds, polish to polish4 after fewer,
+# settle before any. A round took up to 115 minutes, and in run repair_pass round 1 read setup -0.597 ns and hold
+# -0.056 ns on its own extraction where the settled route read -0.042 and +0.066 ns, so that run's sign-off took the
+# settled route (POLISH_LAST=settle)
 POLISH_LAST ?= polish5
 finish: $(POLISH_LAST)
 	INPUT_DB=$(FLOW_BUILD)/$(POLISH_LAST).odb STAGE_DB=$(FINAL)/ufa.odb \

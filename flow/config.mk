@@ -28,9 +28,10 @@ export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS   = 8
 
 # FLOORPLAN
-export CORE_UTILIZATION   = 44
-# Height over width, so the core is 1.3:1 wide
-export CORE_ASPECT_RATIO  = 0.7692
+# The core outline frozen with the RTL (44% of the frozen netlist's cells and macros, 1.3:1 wide); the repaired
+# RTL's 760 more cells must not move it
+export CORE_WIDTH         = 2195.04
+export CORE_HEIGHT        = 1689.66
 export CORE_MARGIN        = 10
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_HALO         = 10

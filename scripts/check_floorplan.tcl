@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 lassign $utilization_band low high
 set verdict [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL"}]
-result $verdict utilization [format "%.1f%% of %.0f um2 (band %.0f to %.0f%%, sized at 44%%)" $utilization $core_area $low $high]
+result $verdict utilization [format "%.1f%% of %.0f um2 (band %.0f to %.0f%%)" $utilization $core_area $low $high]
 
 # MACROS: ORIENTATION, HALO, PIN EDGE
 set halo [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 10.0}]

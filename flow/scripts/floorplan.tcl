@@ -53,14 +53,10 @@ if {[llength $frame_buffer] != 4 || [llength $store] != 2 || [llength $descripto
 puts [format "standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # CORE AND DIE
-# The core is sized once from the synthesized netlist and then held fixed
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$core_width * $::env(CORE_ASPECT_RATIO)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set core_x0 $margin_x
