@@ -184,3 +184,56 @@ and -0.651 ns after its routed ECO round, with 104 open nets. Polish round 1
 was running when this record was written; no sign-off of the repaired base
 exists yet.
 
+
+Second build and sign-off of the settled route
+----------------------------------------------
+
+The build folder was lost with its machine, so ``make gds THREADS=8`` was
+run again from an empty folder (scripts of commit d953ef0). Every stage to
+``settle`` gave the figures above again. Polish round 1 then read:
+
+=========================== ==============================================
+step                        result
+=========================== ==============================================
+edits on the settled route  setup +0.101 ns and hold +0.185 / +0.100 ns
+                            on estimates, 0 slew and 0 load pins; 398
+                            cells added, 29 moved or resized
+route over the edits        8,691 nets with changed wiring, 4 router
+                            violations, then 47 antenna nets; the
+                            in-session marker passes held 73 markers for
+                            three settle rounds (about 60 minutes)
+marker session              0 markers, 0 antennas, 0 open nets
+round 1 on its own          setup **-0.597 ns**, hold **-0.056 ns** at
+extraction (polish2 check)  fast, 0 slew and 3 load pins, 0 far clock
+                            pins
+=========================== ==============================================
+
+Round 1 lost 0.7 ns of setup and 0.16 ns of hold to its reroute, so round 2
+was stopped and the settled route was finished instead (``make gds
+POLISH_LAST=settle THREADS=8``). ``signoff run signoff/ufa.toml -j 8
+--record`` on it: SIGNOFF FAIL, 25 groups pass (equiv, rtl, gatesim 24/24,
+bench 16/16, coverage, mutants, crossings, routing, antenna, drc, lvs, ir,
+power 20.71 mW, grid, macros among them). Open: setup -0.042 ns on 1 of
+15,660 endpoints (``retransmit.ack_pipe.record_base[1]_reg`` to
+``nack_bits[25]_reg``), hold met (+0.066 ns), 15 slew and 15 load pins at
+slow (worst ``fb1.macro/A_DIN[24]`` 1.078 ns, ``place11830/X`` 405.8 fF).
+Failed: ``clocks``, 12 of 7,405 clock pins over 150 ps at typical (worst
+``packer.bad_pending_reg/CLK`` 421.5 ps), which the polish stage's sink
+buffers mend; and ``goals``, die 2,223.4 um wide and 3.824e6 um2 against
+the frozen 2,215.2 um and 3,793,175 um2. The floorplan had sized the core
+from the netlist, and the repaired RTL's 760 more cells grew it. Commit
+a493e90 fixes the core at the frozen outline; ``make check-floorplan``
+on the new placement reads 49.9% of 3,708,871 um2. The layout has not been
+built again on it.
+
+Project checks on this layout: ``scan-shift`` PASS (8 chains, 0 errors);
+the clock-tree check at the tree stage FAIL, insertion 3.049 ns and skew
+0.730 ns. The final-layout checks (scan shift, clock tree, TopMetal2, idle
+power) and the views were not run.
+
+ECO 1 probe on the settled route (scratch folder, four threads): 721 cells
+created and 329 swept; the twelve new flops went to chains 0 to 6 by the
+shortest-chain rule; setup +0.005 ns and hold +0.165 / +0.100 ns on
+estimates; its detailed route ended with 36 router markers, 861 cells
+added or moved (limit 300) and 8,925 nets with changed wiring. Its settle
+stage was running when the session ended.

@@ -113,3 +113,6 @@ repair_pass,2acf381,global route,0.024,0.00,0.030,0,,,"0 overflow (Metal2 40%, M
 repair_pass,2acf381,detailed route,-0.455,-4.52,-0.057,,0,,"extracted at the ECO stage's start: 33 setup and 10 hold endpoints, 21 slew and 16 load pins; 0 router violations, two antenna rounds; skew 0.931 ns on the routed tree"
 repair_pass,2acf381,routed ECO,-0.042,-0.04,0.054,,,,"one round: 576 cells added, 17 moved or resized; +0.102 ns on estimates; 16 slew and 15 load pins on its own extraction; 28 open nets left for the reroute stage"
 repair_pass,2acf381,settle,-0.042,,0.066,,0,,"reroute (28 open nets routed), markers (none) and settle (0 antennas, 0 open, 0 markers); polish_check.tcl on its own extraction: 15 slew and 16 load pins, 27 far clock pins over 0.15 ns"
+repair_pass,d953ef0,polish round 1,-0.597,,-0.056,,0,,"second build from an empty folder; +0.101 estimate; 398 added, 29 moved; 8,691 nets rerouted; 73 markers held in-session, cleared by the marker session; 0 slew, 3 load pins on its own extraction; round 2 stopped"
+repair_pass,699dfac,signoff (settled route),-0.042,-0.04,0.066,,0,3824000,"make gds POLISH_LAST=settle; SIGNOFF FAIL: 25 pass; failed clocks (12 pins over 150 ps at typical) and goals (die 2,223.4 um wide, 3.824e6 um2 against the frozen outline); open slack (1 endpoint), electrical (15 slew, 15 load at slow); power 20.71 mW"
+probe_eco1_settled,d953ef0,revision ECO (probe),0.005,,0.100,,36,,"ECO 1 on the settled route, four threads, scratch folder: 721 created, 329 swept; new flops on chains 0 to 6; estimate +0.005; 36 router markers left; 861 added or moved against 300"

@@ -48,12 +48,17 @@ and passes on the repaired one, on the base and on both revisions, whose
 patches in eco/ carry every mend. The repaired RTL is therefore the new
 start of the layout: the base is laid out again from an empty build folder
 (run `repair_pass`, `make gds THREADS=8`, runs/rtl_repairs.rst), and both
-revisions follow as ECOs on it. At the time of this README that run had
-settled its route (setup -0.042 ns at slow on its own extraction, hold
-+0.066 ns at fast, 15 slew and 16 load pins, 0 router markers, antennas or
-open nets; commit 2acf381's scripts) and was settling its first polish
-round (4 router markers and 47 antenna nets after that round's route). It
-has no sign-off yet, so **every layout figure below belongs to the RTL
+revisions follow as ECOs on it. Its settled route (commit 699dfac, `make gds POLISH_LAST=settle
+THREADS=8`) was signed off with `signoff run signoff/ufa.toml -j 8 --record`: SIGNOFF FAIL, 25 groups pass (equiv, rtl, gatesim
+24/24, bench, coverage, mutants, routing, antenna, DRC, LVS, IR, power
+20.71 mW). Open: setup -0.042 ns on 1 endpoint, 15 slew and 15 load pins
+at slow. Failed: 12 clock pins over 150 ps at typical, and the die outline
+(2,223.4 um wide against the frozen 2,215.2 um), because the floorplan
+sized the core from the grown netlist. Commit a493e90 fixes the core at
+the frozen outline, and the layout must be built again on it. Polish
+round 1 lost setup (-0.597 ns) and hold (-0.056 ns) to its reroute and was
+not taken (runs/rtl_repairs.rst, signoff/pending). The revisions have no
+layout on the repaired base yet, so in the tables below **the layout figures belong to the RTL
 before the repairs** (run `polish_pass` round 5 of
 the base, scripts of commit 354788d, and the revisions built on it). Those
 layouts no longer match the RTL at the head, and the head's scripts rebuild
@@ -209,9 +214,9 @@ Closed:
 
 Open (each in signoff/pending with its figure, cause and attempts):
 
-- the layout of the repaired RTL: run `repair_pass` was in its first polish
-  round at the time of this README (settled route above); its polish
-  rounds, final database, sign-off and project checks, the revisions' ECOs
+- the layout of the repaired RTL on the frozen outline: run `repair_pass`
+  signed off its settled route with a grown die (above); a rebuild from
+  commit a493e90, its polish rounds, sign-off and project checks, the revisions' ECOs
   on it (their functional patches are proved: 709 gates and 12 flops for
   ECO 1, 143 gates for ECO 2) and their sign-off follow. Until then every
   layout figure here belongs to the RTL before the repairs;
@@ -231,10 +236,11 @@ Open (each in signoff/pending with its figure, cause and attempts):
   rebuilt tree needs a full run;
 - both revisions' setup, hold and electrical, and `ufa_eco1`'s disturbance,
   as in the table above;
-- scan balance of the revisions: the ECO stage puts each new flop on its
-  nearest flop's chain, so ECO 1's seven flops all joined chain 3 (1,016
-  flops against at most 1,010 on the others); doc/eco.rst asks for them to
-  be spread over chains 0 to 6;
+- scan balance of the revisions: ECO 1's seven flops all joined chain 3 in
+  the last revision layout; the ECO stage now puts each new flop on a
+  shortest chain of its clock (a probe on the settled repaired base spread
+  ECO 1's twelve flops over chains 0 to 6), and no revision layout has been
+  built with it;
 - the hand-off views of the base and both revisions were built by make on
   these layouts (`make -o finish views`, `make -o ufa_eco1-finish -o
   ufa_eco2-finish ufa_eco1-views ufa_eco2-views`, each corner in a session
