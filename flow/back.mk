@@ -296,6 +296,7 @@ idle-power: finish
 	python3 scripts/workload_activity.py --netlist $(FINAL)/ufa.v --work $(FLOW_BUILD)/power --threads $(THREADS)
 	IDLE_DB=$(FINAL)/ufa.odb IDLE_SPEF=$(FINAL)/ufa.spef IDLE_SCOPE=power_top/bench/dut \
 	  LOAD_VCD=$(FLOW_BUILD)/power/load.vcd IDLE_VCD=$(FLOW_BUILD)/power/idle.vcd $(OPENROAD) scripts/idle_power.tcl
+	@echo "bad case, windows swapped (must fail):"
 	! IDLE_DB=$(FINAL)/ufa.odb IDLE_SPEF=$(FINAL)/ufa.spef IDLE_SCOPE=power_top/bench/dut \
 	  LOAD_VCD=$(FLOW_BUILD)/power/idle.vcd IDLE_VCD=$(FLOW_BUILD)/power/load.vcd $(OPENROAD) scripts/idle_power.tcl
 

@@ -87,9 +87,11 @@ def main():
     includes = [f"-I{Path(d).resolve()}" for d in bench.get("inc", [])]
     # The bench's defines, as its own runs take them (a revision's bench needs REVISION)
     includes += [f"+define+{name}" for name in bench.get("defines", [])]
-    build = ["verilator", "--binary", "--timing", "--trace-vcd", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "-O1", "--threads", "1", "-j", args.threads, "--top-module", "power_top", "-Mdir", str(work / "obj"),
-             "-o", "power_sim"] + includes + sources
+    # Verilator leaves names that begin with an underscore out of the trace unless told to. Synthesis names most
+    # logic cells and its own clock gates that way, and their pins then took OpenSTA's estimates instead of activity.
+    build = ["verilator", "--binary", "--timing", "--trace-vcd", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
+             "-Wno-style", "-O1", "--threads", "1", "-j", args.threads, "--top-module", "power_top",
+             "-Mdir", str(work / "obj"), "-o", "power_sim"] + includes + sources
     run(build, work / "build.log")
     binary = work / "obj" / "power_sim"
     plusargs = args.run.split() + [f"+period_ns={period}"]
