@@ -510,8 +510,8 @@ diff -ruN p0/tb/ufa_tb_pkg.sv p1/tb/ufa_tb_pkg.sv
    endclass
 diff -ruN p0/tb/ufa_tb_revision_tests.svh p1/tb/ufa_tb_revision_tests.svh
 --- p0/tb/ufa_tb_revision_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ p1/tb/ufa_tb_revision_tests.svh	2026-12-28 15:24:55.717802709 +0000
-@@ -0,0 +1,245 @@
++++ p1/tb/ufa_tb_revision_tests.svh	2026-12-28 21:25:38.549132241 +0000
+@@ -0,0 +1,299 @@
 +  // LATE CHANGES
 +  // 20-byte frames make 32-byte fragments, 20 to a 640-byte symbol and 7 to a 224-byte one.
 +  localparam int TURN_FRAME = 20;
@@ -584,6 +584,11 @@ diff -ruN p0/tb/ufa_tb_revision_tests.svh p1/tb/ufa_tb_revision_tests.svh
 +  task automatic test_turn();
 +    int mark;
 +    int first;
++    int capacity;
++    int queue;
++    int taken;
++    longint stalls;
++    string leads;
 +    watchdog_ns = 8_000_000;
 +    turn_setup();
 +
@@ -671,6 +676,55 @@ diff -ruN p0/tb/ufa_tb_revision_tests.svh p1/tb/ufa_tb_revision_tests.svh
 +    burst_of(0, 1);
 +    expect_queues(mark, "3333333303333", "run counted from 0 after a core reset");
 +    ack_all();
++
++    // A 1-byte tail and a 1-byte frame of one queue are both cut once opened, which in this revision takes the
++    // queue out of the choice instead of holding the opening. With the replay of another 1-byte tail behind them,
++    // three 13-byte fragments open two cycles apart, and the pad after the replay is decided in the last cycle
++    // that keeps mod_valid high. The NACK comes 8 to 3 cycles ahead of the grant.
++    note("case short_replay_after_cut_frames");
++    capacity = rand_range(64, 200);
++    turn_setup();
++    codes_bits(capacity, 8);
++    load_profile(0);
++    commit(0, 1);
++    taken = 0;
++    leads = "";
++    for (int lead = 8; lead >= 3; lead--) begin
++      queue = rand_range(0, 3);
++      mac_frame(random_frame(capacity - 11, queue));
++      idle_cycles(30);
++      first = next_sequence;
++      grant(0, 1);
++      wait_bursts();
++      mac_frame(random_frame(capacity - 24, queue));
++      idle_cycles(30);
++      grant(0, 1);
++      wait_bursts();
++      mac_frame(random_frame(1, queue));
++      ack_record(first, 32'b1);
++      idle_cycles(30);
++
++      mark = log_mark();
++      stalls = burst_stall_cycles;
++      fork
++        ack_record_now((first + 1) % 4096, 32'b10);
++        begin
++          repeat (lead) @(negedge core_clk);
++          grant_now(0, 1);
++        end
++      join
++      mark_nacked((first + 1) % 4096);
++      wait_bursts();
++      taken += replays_in_log(mark, (first + 1) % 4096);
++      if (burst_stall_cycles != stalls)
++        leads = {leads, $sformatf(" %0d", lead)};
++      ack_all();
++      idle_cycles(20);
++    end
++    note($sformatf("%0d-byte slot, replay in the burst at %0d of 6 NACK leads", capacity, taken));
++    if (leads != "")
++      fail($sformatf("short_replay_after_cut_frames: mod_valid low inside a %0d-byte symbol of three 13-byte fragments and pad, NACK ahead of the grant by%s cycles",
++                     capacity, leads));
 +    check_counters("turn");
 +  endtask
 +

@@ -1966,6 +1966,31 @@
     reg_expect(REG_DROPS, drops, "DROPS after writer enable changes");
     drain(0, 4);
 
+    // region refilled while its queue holds a frame
+    // Fourteen frames of 17 to 108 bytes leave ahead of a 1,024-byte frame that stays queued, so the region
+    // never empties. Every word that they free must count again before the region is filled to its last word.
+    drops = drops_expected;
+    for (int i = 0; i < 14; i++)
+      mac_frame(random_frame(17 + 7 * i, 1));
+    mac_frame(random_frame(1024, 1));
+    idle_cycles(30);
+    grant(0, 2);
+    wait_bursts();
+    ack_all();
+    idle_cycles(40);
+    if (stored_frames.size() != 1 || region_used[1] != 128)
+      fail($sformatf("bench holds %0d frames in %0d words of queue 1 after the refill burst", stored_frames.size(),
+                     region_used[1]));
+    mac_frame(random_frame(8 * (32 * region_size[1] - region_used[1]), 1));
+    idle_cycles(40);
+    reg_expect(REG_DROPS, drops, "DROPS after region 1 is filled to its last word");
+    mac_frame(random_frame(1, 1));
+    idle_cycles(40);
+    if (drops_expected != drops + 1)
+      fail($sformatf("bench expects %0d drops with region 1 full", drops_expected - drops));
+    reg_expect(REG_DROPS, drops + 1, "DROPS after a frame beyond the full region 1");
+    drain(0, 4);
+
     // bad grants are counted and do not block
     mac_frame(random_frame(300, 1));
     idle_cycles(30);
