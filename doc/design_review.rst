@@ -388,6 +388,20 @@ and run through all bench runs, which gave cycle-identical ``mod_*``,
 ``sch_grant_ready`` and ``sch_ack_ready``. The arguments below are reasoning
 from the RTL, not proofs. A formal check of the first ran out of time.
 
+The bench of ``ufa_eco1`` let two more through on its layout of run
+``outline_pass`` (``signoff run signoff/ufa_eco1.toml -j 6 --record``):
+survivor 4 of the whole draw (bit 4 of the freed length stuck at 0 in the
+queue writer, which on the base only ``r1_random.vec`` reached, and the
+revisions do not run that file) and control 108 (ECO 1 takes a cut queue out
+of the choice, which gives ``short_replay_before_pad`` slack). The
+``malformed,registers`` run now refills a region to its last word while its
+queue holds a frame, on every level, and the revision's ``turn`` run has the
+case ``short_replay_after_cut_frames``. Each mutant was built by hand into
+a copy of the patched RTL and fails the new check, and the unmutated copies
+pass (commit 3b1cb80). The mutation check of ``ufa_eco2``, whose draw holds
+the same two, catches both there; that of ``ufa_eco1`` has not been run
+since.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 62

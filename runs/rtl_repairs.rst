@@ -136,6 +136,21 @@ Weaknesses found and not mended
   the reset value and the check reports an error, on the frozen and on the
   repaired RTL alike. The committed bench uses fixed two-flop delays and is
   not affected.
+- ``mod_valid`` falls inside a burst of a 1- or 2-byte cut tail, a frame of 1
+  to 8 bytes in the same queue and the replay of a 1- or 2-byte fragment, on
+  the base (213 of 300 random rounds of scratch phases) and, with up to four
+  more frames of 1 to 24 bytes in random queues, on ``ufa_eco1`` (15 to 17 of
+  1,500 rounds). It belongs with the listed stall of back-to-back frames of 1
+  to 7 bytes (doc/plan.rst, Short frames), but the 8-byte frame lies outside
+  that case. The base's bench has no phase for it.
+- The bench counts cycles with ``mod_valid`` low inside a burst everywhere,
+  but only the sustained workload and a few phases that measure the gap
+  fail on them, so a gap elsewhere in the other runs passes.
+- The revisions' benches do not run ``r1_random.vec``. The survivor that only
+  that file reached now has its own check, but others may not.
+- The revision's case ``short_replay_after_cut_frames`` has no slack: the pad
+  after the replay is decided in the last cycle that keeps ``mod_valid``
+  high, so a change to the packer pipeline can let mutant 108 through again.
 
 Layout
 ------
@@ -377,3 +392,82 @@ writer's ``free_words``) and control survivor 108, which the base's
 ``short_replay_before_pad`` phase kills but the revision's bench does not.
 Neither has a test on the revision yet. The revision's project checks were
 not run.
+
+ECO 2 on this base
+------------------
+
+``make -o cts ufa_eco2-gds THREADS=8 POLISH_LAST=settle`` (scripts of
+commit 39367f4) built ECO 2 on ECO 1's final database of the same run.
+
+=================== ==========================================================
+step                result
+=================== ==========================================================
+patch               151 gates, proved at 16,977 points; the broken copy fails
+placement and       184 cells added, 106 removed, 29 moved, 39 resized;
+repair rounds       -1.513 ns on estimates after legalizing (ECO 1's misses
+                    and the new logic), -0.235 ns after the three rounds
+routing             4,989 nets with changed wiring; 1 router marker left,
+                    cleared by the settle stage with 109 antenna diodes; 0
+                    antennas, 0 open nets, 0 markers
+=================== ==========================================================
+
+``signoff run signoff/ufa_eco2.toml -j 6 --record`` (bench of commit
+3b1cb80): SIGNOFF FAIL, 27 groups pass, among them frozen, equiv, rtl,
+gatesim 24/24, bench 16/16, coverage, mutants (30 of 30, 18 of 20, with
+survivors 99 and 106 only), routing, antenna, DRC, LVS, IR, power
+(22.51 mW) and goals (213 cells disturbed against 300). Failed: ``clocks``,
+the base's two pins at 197.9 ps (row added to the pending list). Open:
+
+- setup -0.954 ns at slow on 30 of 15,699 endpoints, worst
+  ``packer.u_select.eval_length[0]_reg`` to ``cut_frames[7]_reg``, the path
+  that the base misses by 0.177 ns; hold met at +0.007 ns at fast;
+- 32 slew, 14 load and the base's 5 fanout pins at slow.
+
+Project checks of both revisions (``make -o cts ufa_eco1-checks`` and
+``ufa_eco2-checks``, ``THREADS=8 POLISH_LAST=settle``, scripts of commit
+3b1cb80):
+
+============== ========================== ==========================
+check          ``ufa_eco1``               ``ufa_eco2``
+============== ========================== ==========================
+frozen layout  PASS: 8 macros, 10,355     PASS: the same
+               wires and 56,418 vias of
+               supply, 0 differ
+scan shift     PASS: 8 chains of 1,035    PASS: the same
+               (172 on ``ring_clk``), 4
+               loads, 0 errors
+clock tree     FAIL: 3.676 / 1.395 ns     FAIL: 3.703 / 1.399 ns
+TopMetal2      PASS: 0 of 544,118 shapes  PASS: 0 of 547,086 shapes
+X check        PASS                       PASS
+idle power     PASS: 50.900 / 4.639 mW,   PASS: 50.800 / 4.639 mW,
+               9.1%                       9.1%
+============== ========================== ==========================
+
+Idle power and mutants
+----------------------
+
+The 1,239.5% of the base's idle-power check in the table above was the
+recipe's bad case, which swaps the two windows and must fail; it printed
+after the real check's PASS at 8.1%. Tracing it found a real fault: the
+workload simulation left every name that begins with an underscore out of
+its VCD, so 108,528 of 188,214 pins (the synthesized logic and 160 of 439
+clock gates) took OpenSTA's estimates. With ``--trace-underscore`` and a
+check that each window annotates every pin itself (commit 8dee8f6), ``make
+-o cts idle-power THREADS=8 POLISH_LAST=settle`` reads on the base's final
+layout:
+
+.. code-block:: text
+
+   load: 188214 of 188214 pins annotated from build/ufa/power/load.vcd
+   idle: 188214 of 188214 pins annotated from build/ufa/power/idle.vcd
+   standard-cell power: load 50.700 mW (load.vcd), idle 4.629 mW (idle.vcd), idle/load 9.1% (limit 15%)
+   IDLE POWER PASS
+
+and the swapped case now stops on ``load: mac_tvalid is never asserted``.
+
+ECO 1's two survivors without a test (4 and control 108) have checks of
+their own since commit 3b1cb80 (doc/design_review.rst, Surviving mutants).
+ECO 2's mutation check draws the same two and catches them, 4 in the
+``malformed,registers`` run and 108 in the ``turn`` run, so only 99 and 106
+survive there. The mutation check of ``ufa_eco1`` has not been run again.
+

@@ -121,3 +121,4 @@ outline_pass,39367f4,route,-0.149,-2.03,-0.119,0,0,,"on the ECO stage's extracti
 outline_pass,39367f4,eco,-0.176,-0.45,0.068,,0,,"498 added, 17 moved; +0.007 on estimates; 13 slew, 20 load pins"
 outline_pass,941375d,signoff (settled route),-0.177,-1.07,0.063,,0,3793200,"SIGNOFF FAIL on the stale goals row only (removed); open slack (15 endpoints), electrical (13 slew, 19 load, 5 fanout at slow), clocks (2 pins, 197.6 ps); power 21.51 mW"
 outline_pass_eco1,39367f4,signoff (ECO 1),-1.309,-18.23,0.023,,0,,"SIGNOFF FAIL: 25 pass; failed frozen (exception named the flops under queue_writer, mended), clocks (start's 2 pins); open slack (45 endpoints), electrical (23/16/5 at slow), goals (871 disturbed); power 21.58 mW"
+outline_pass_eco2,39367f4,signoff (ECO 2),-0.954,-7.92,0.007,,0,,"on ufa_eco1 of outline_pass; 184 added, 29 moved (213 disturbed, goal met); SIGNOFF FAIL: 27 pass; failed clocks (the base's 2 pins, row added); open slack (30 endpoints), electrical (32/14/5 at slow); mutants 30/30 and 18/20; power 22.51 mW"

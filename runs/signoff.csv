@@ -45,25 +45,25 @@ ufa_eco1,synth_cells,49579
 ufa_eco1,timed_endpoints,35808
 ufa_eco1,wire_length_um,3.86451e+06
 ufa_eco2,bench_burst_stall_cycles,0
-ufa_eco2,bench_cycles,28013
-ufa_eco2,bench_grant_first_word_cycles,9
-ufa_eco2,bench_grant_latency_cycles,10
-ufa_eco2,bench_idle_end_ns,237844
-ufa_eco2,bench_idle_start_ns,235331
-ufa_eco2,bench_load_end_ns,234983
+ufa_eco2,bench_cycles,29596
+ufa_eco2,bench_grant_first_word_cycles,10
+ufa_eco2,bench_grant_latency_cycles,11
+ufa_eco2,bench_idle_end_ns,251636
+ufa_eco2,bench_idle_start_ns,249123
+ufa_eco2,bench_load_end_ns,248775
 ufa_eco2,bench_load_start_ns,176442
 ufa_eco2,bench_window_fragments,64
-ufa_eco2,cell_area_um2,1.01705e+06
-ufa_eco2,cells_disturbed,204
+ufa_eco2,cell_area_um2,1.03724e+06
+ufa_eco2,cells_disturbed,213
 ufa_eco2,core_area_um2,3.70887e+06
 ufa_eco2,die_area_um2,3.79318e+06
-ufa_eco2,excepted_endpoints,4954
+ufa_eco2,excepted_endpoints,4964
 ufa_eco2,exceptions,16
-ufa_eco2,hold_slack_ns,-0.119897
+ufa_eco2,hold_slack_ns,0.006999
 ufa_eco2,max_delays_ns,8.695
 ufa_eco2,period_ns,8.695
-ufa_eco2,power_mw,19.4841
-ufa_eco2,setup_slack_ns,-3.19114
-ufa_eco2,synth_cells,48487
-ufa_eco2,timed_endpoints,35067
-ufa_eco2,wire_length_um,3.73312e+06
+ufa_eco2,power_mw,22.5077
+ufa_eco2,setup_slack_ns,-0.953742
+ufa_eco2,synth_cells,49607
+ufa_eco2,timed_endpoints,35808
+ufa_eco2,wire_length_um,3.88329e+06
