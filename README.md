@@ -26,11 +26,12 @@ scripts/layout_picture.py and scripts/clock_picture.py.
 
 ## Status
 
-**No level is signed off.** The base `ufa` has been laid out again on the
-repaired RTL and the frozen outline and its sign-off is OPEN on setup,
-electrical and clock-pin slew. `ufa_eco1` has been laid out on it and
-signed off (FAIL: setup -1.309 ns, electrical, disturbance, and a frozen-table
-exception mended after the run); `ufa_eco2` has no layout of the repaired RTL.
+**No level is signed off.** The base `ufa` and both revisions have been
+laid out on the repaired RTL and the frozen outline and signed off. The base
+reads OPEN on setup, electrical and clock-pin slew. `ufa_eco1` fails
+(setup -1.309 ns, electrical, disturbance, and a frozen-table exception
+mended after the run), and `ufa_eco2` fails only on the base's two clock
+pins, now a pending row, with setup -0.954 ns and electrical open.
 
 After release 1.0 seven faults of the frozen RTL were found at the ports and
 mended (the story and the before-and-after runs are in runs/rtl_repairs.rst):
@@ -98,7 +99,7 @@ rebuild this layout.
 | clock insertion / skew, slow, extracted, SRAM pins included | 2.7 / 0.6 ns | **3.712 / 1.421 ns** (earliest `fb3` A_CLK 2.291 ns, latest `retransmit.entry[44].status[0]` 3.712 ns) | scripts/clock_tree_check.tcl |
 | no shape on TopMetal2 | 0 | 0 of 528,888 shapes (a strap case fails) | scripts/check_topmetal2.py |
 | scan shift through every chain, final netlist | 0 errors | 0 errors, 8 chains, 4 loads of 1,034 shifts (`make -o cts scan-shift-final`; the swapped-chain bad case of `make scan-shift` was not run on this layout) | scripts/scan_shift_sim.py |
-| idle power over full load | at most 15% | **FAIL**: 1,239.5% (load 4.639 mW, idle 57.500 mW); the two windows' figures read as if swapped against every earlier run (load 55.3, idle 4.1 mW), and the cause was not traced | scripts/idle_power.tcl |
+| idle power over full load | at most 15% | 9.1% (load 50.700 mW, idle 4.629 mW, every pin annotated from its window's VCD; `make -o cts idle-power` at commit 8dee8f6; the swapped-window case fails) | scripts/idle_power.tcl |
 
 ### Revisions `ufa_eco1` and `ufa_eco2`
 
@@ -111,49 +112,37 @@ parts). The patch is then mapped into the routed database, legalized and
 repaired in three rounds, routed incrementally and settled (doc/eco.rst,
 Implementation).
 
-On the repaired RTL the patches are proved: ECO 1 737 gates and 12 flops,
-ECO 2 151 gates, each at 16,977 points, and each stage's deliberately broken
-copy fails. `make revision-bench` passes on both patched copies (CI at
-commit 53a15b2).
+Both were laid out on the `outline_pass` base with the scripts of commit
+39367f4 (`make ufa_eco2-gds THREADS=8 POLISH_LAST=settle`, ECO 2's routing
+restarted with `make -o cts ufa_eco2-gds`) and signed off with `signoff run
+signoff/ufa_eco1.toml -j 6 --record` (bench of commit 941375d) and
+`signoff run signoff/ufa_eco2.toml -j 6 --record` (bench of commit
+3b1cb80). Their project checks ran with `make -o cts ufa_eco1-checks
+ufa_eco2-checks THREADS=8 POLISH_LAST=settle` (scripts of commit 3b1cb80).
 
-`ufa_eco1` was laid out on the `outline_pass` base (`make ufa_eco2-gds
-THREADS=8 POLISH_LAST=settle`, stopped after ECO 1's database; `make -o cts
-ufa_eco1-gds`) and signed off with `signoff run signoff/ufa_eco1.toml -j 6
---record`: SIGNOFF FAIL, 25 groups pass (equiv, rtl, gatesim 24/24, bench
-16/16, coverage, mutants, routing, antenna, DRC, LVS, IR, power 21.58 mW).
-The failed `frozen` group came from an exception that named the four
-third-frame flops under the queue writer, where synthesis puts them under
-the packer; with the name mended (commit 9c5763d) `signoff run
---only frozen` passes 8 of 8 on the same layout. `clocks` fails on the
-start's 2 pins (row added). Open: setup **-1.309 ns** on 45 endpoints (hold
-met, +0.023 ns), slew / load / fanout 23 / 16 / 5 pins at slow, and 871
-cells added or moved against 300. Its twelve flops joined chains 0 to 6.
-Its mutants leave survivor 4 of the "all" draw (bit 4 of
-`qw_head_length` in the queue writer's `free_words`) and control 108 (the
-ignore entry), which the base's bench kills; neither has a test on the
-revision yet. The revision's project checks were not run.
-**`ufa_eco2` has no layout of the repaired RTL**: its ECO on ECO 1's
-database was stopped in routing.
-
-The last layouts of both revisions on the RTL before the repairs, on the base of run
-`polish_pass` round 5 (runs/release_revisions.rst, scripts of commit
-354788d with the RTL of commit 0703640), read:
-
-| target | limit | `ufa_eco1` | `ufa_eco2` |
+| target (specification) | limit | `ufa_eco1` | `ufa_eco2` |
 |---|---|---|---|
+| patch, proved at 16,977 points | proved | 737 gates, 12 flops | 151 gates |
 | final netlist against patched RTL and its synthesis | proved | pass | pass |
-| gate-level bench, power, IR drop | pass | 22 of 22; 19.43 mW; pass | 22 of 22; 19.48 mW; pass |
-| routing, antennas, DRC, LVS | clean, no waiver | clean | clean |
-| cells added plus moved | at most 300 | **818** | 204, met |
-| setup, slow, extracted | 0 ns | **-2.365 ns**, 53 endpoints | **-3.191 ns**, 117 endpoints |
-| hold, every corner | 0 ns | **-0.126 ns** at fast on 35 scan inputs | **-0.120 ns** at fast on 35 scan inputs |
-| slew / load, slow | Liberty and SDC | **13 / 3 pins** | **16 / 4 pins** |
+| testbench runs, RTL / gate netlists | all pass | 16 / 24 of 24 | 16 / 24 of 24 |
+| mutants caught, all / control | bars of the limits | 29 of 30 / 17 of 20 | 30 of 30 / 18 of 20 |
+| routing, antennas, DRC, LVS, IR drop | clean, pass | pass | pass |
+| frozen macros and grid | unchanged | pass (`frozen` with the exception mended at commit 9c5763d, `--only frozen` 8 of 8) | pass |
+| cells added plus moved | at most 300 | **871** | 213 |
+| setup slack, slow | 0 ns | **-1.309 ns**, 45 endpoints | **-0.954 ns**, 30 endpoints |
+| hold slack, every corner | 0 ns | met (+0.023 ns) | met (+0.007 ns) |
+| slew / load / fanout, slow | Liberty and SDC | **23 / 16 / 5 pins** | **32 / 14 / 5 pins** |
+| clock-pin slew, typical | 150 ps | **2 pins**, 198.6 ps (the base's) | **2 pins**, 197.9 ps (the base's) |
+| power over the workload | reported | 21.58 mW | 22.51 mW |
+| clock insertion / skew (project check) | 2.7 / 0.6 ns | **3.676 / 1.395 ns** | **3.703 / 1.399 ns** |
+| scan shift, TopMetal2, X check, idle power (project checks) | pass | pass (idle 9.1%) | pass (idle 9.1%) |
 
-The causes read from those runs (clock nets rerouted over new cells, and
-about 30 levels of ECO 1 logic before the fragment sizing) are fixed in the
-scripts and in the ECO 1 RTL at the head; the revisions' frozen check with
-the grid layers and the project check of macros and supply wiring have not
-run on a revision.
+ECO 1's twelve flops joined chains 0 to 6. Its mutation check left survivor
+4 of the whole draw and control 108; each now has a check of its own
+(commit 3b1cb80), which ECO 2's check confirms by catching both, and
+ECO 1's mutation check has not been run again. ECO 1's patch is large
+because it changes the queue choice, which feeds the whole fragment-sizing
+cone (signoff/pending, `ufa_eco1:goals`).
 
 ### Closed
 
@@ -172,9 +161,14 @@ run on a revision.
   routed ECO, the open-net, router-marker, settle and polish stages, fill,
   GDS and the hand-off views by make;
 - the proved functional patches of both revisions on the repaired base;
-- the base's function, equivalence, gate-level bench, routing, antennas,
-  DRC, LVS, IR drop, power, grid, macros, constraints and outline at
-  sign-off (run `outline_pass`).
+- the function, equivalence, gate-level bench, routing, antennas, DRC, LVS,
+  IR drop, power, grid, macros, constraints and outline at sign-off of the
+  base (run `outline_pass`) and of both revisions on it, and ECO 2's
+  disturbance;
+- the project's scan-shift, TopMetal2, X and idle-power checks on all
+  three levels, and the frozen-layout check on both revisions;
+- the base's hand-off Liberty views at slow, fast and typical, one corner a
+  session (`make -o cts views THREADS=8 POLISH_LAST=settle`, this layout).
 
 ### Open
 
@@ -182,34 +176,32 @@ Each is in signoff/pending with its figure, cause and attempts.
 
 - base setup -0.177 ns on 15 endpoints: nets that the routed ECO round
   changed routed longer than their estimates; the polish stage, now with a
-  narrow reroute, has not run on this layout;
+  narrow reroute, has not been carried into a signed-off layout;
 - base slew, load and fanout at slow (13 / 19 / 5 pins) and 2 clock pins at
   typical over 150 ps: the polish stage mends the first two and the far
   clock sinks, and the fanout comes from this run's far-sink copies, fixed
   at commit baebbaf and not yet laid out;
-- the project's clock-tree check (3.712 / 1.421 ns against 2.7 / 0.6 ns);
-- the project's idle-power check on this layout: it first stopped in
-  OpenSTA's VCD reader on a 64-bit port and on the SRAM models' real
-  variables (scripts/workload_activity.py now splits wide buses and drops
-  reals), then read 1,239.5%, with load and idle figures that look swapped
-  against earlier runs; the cause was not traced;
-- `ufa_eco1` on the repaired base: setup -1.309 ns, electrical, the
-  start's clock pins, and the disturbance goal (871 against 300; its proved
-  patch alone has 749 cells), two mutant survivors without a test, and its
-  project checks; `ufa_eco2`: layout, sign-off and project checks on the
-  repaired base;
-- the hand-off views of this base (`make -o cts views THREADS=8
-  POLISH_LAST=settle`) were not built; `make handoff` and `make signoff`
-  from a clean checkout were not run;
+- the project's clock-tree check on all three levels (3.712 / 1.421 ns on
+  the base against 2.7 / 0.6 ns);
+- `ufa_eco1`: setup -1.309 ns, electrical, the base's clock pins and the
+  disturbance goal (871 against 300); `ufa_eco2`: setup -0.954 ns,
+  electrical and the base's clock pins; both revisions inherit what the
+  base misses, and a new base means both ECOs are laid out again;
+- `make handoff` and `make signoff` from a clean checkout were not run;
 - a run of frames of 1 to 7 bytes back to back stalls the egress (`make
   short-frames`, a listed failing case, 45 stall cycles at 1 and 2 bytes);
-- two control mutants survive (99 and 106); doc/design_review.rst argues
-  them as equivalent at the ports, by reasoning, not proof;
+- two control mutants survive on every level (99 and 106);
+  doc/design_review.rst argues them as equivalent at the ports, by
+  reasoning, not proof;
 - weaknesses found and not mended (runs/rtl_repairs.rst): the bench phase
   for a replay taken right after its allocation
   (`replay_before_store_write`) never showed the stale replay on the frozen
-  RTL, so that fault is shown only by the timeout-stall phase; the bench's
-  read across a core reset allows a fixed synchronizer delay only.
+  RTL; the bench's read across a core reset allows a fixed synchronizer
+  delay only; `mod_valid` falls inside a burst of a 1- or 2-byte cut tail,
+  a frame of 1 to 8 bytes in the same queue and a 1- or 2-byte replay, with
+  no phase on the base; a gap inside a burst fails only the sustained
+  workload and the phases that measure it; the revisions' benches do not
+  run `r1_random.vec`.
 
 ## Layout of the repository
 
