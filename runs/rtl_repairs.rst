@@ -443,6 +443,16 @@ idle power     PASS: 50.900 / 4.639 mW,   PASS: 50.800 / 4.639 mW,
                9.1%                       9.1%
 ============== ========================== ==========================
 
+The polish stage with its narrow reroute (``POLISH_REOPEN_MARGIN`` 0, commit
+4b5c3c6) was tried on a copy of the base's settled route in a scratch folder
+with four threads (``make -o settle polish FLOW_BUILD=...``). It placed 20
+far clock buffers, cleared every slew and load pin and read -0.024 ns with
+hold met on estimates, and its reroute took 2,066 nets instead of 8,051. The
+detailed route then left 309 router markers (Metal2 spacing and shorts, most
+of them in the west strip at x < 200 um and near x = 1,700 um, y = 800 um,
+where the new cells sit), and two marker passes over 3,200 nets each kept
+310, so the run was stopped and was not timed on its own extraction.
+
 Idle power and mutants
 ----------------------
 
