@@ -175,8 +175,10 @@ cone (signoff/pending, `ufa_eco1:goals`).
 Each is in signoff/pending with its figure, cause and attempts.
 
 - base setup -0.177 ns on 15 endpoints: nets that the routed ECO round
-  changed routed longer than their estimates; the polish stage, now with a
-  narrow reroute, has not been carried into a signed-off layout;
+  changed routed longer than their estimates; the polish stage with a
+  narrow reroute cleared slew and load and read -0.024 ns on estimates on a
+  scratch copy, but held 310 router markers where its new cells sit and was
+  stopped (runs/rtl_repairs.rst);
 - base slew, load and fanout at slow (13 / 19 / 5 pins) and 2 clock pins at
   typical over 150 ps: the polish stage mends the first two and the far
   clock sinks, and the fanout comes from this run's far-sink copies, fixed
