@@ -53,7 +53,10 @@ mended (the story and the before-and-after runs are in runs/rtl_repairs.rst):
 
 Each has a phase of the bench run `repairs` that failed before its mend and
 passes after it, on the base and on both revisions, whose patches in eco/
-carry every mend. A drain that ends while its slot is summed again is now
+carry every mend. They reached the layout through a new run of the base
+(run `outline_pass`) and of both revisions' ECOs on it, not through an ECO
+of the old routed database, so the tree holds no script or patch of such an
+ECO. A drain that ends while its slot is summed again is now
 specified (doc/plan.rst, Profiles and capacity): the slot reads VALID
 during that sum.
 
