@@ -398,9 +398,10 @@ of the choice, which gives ``short_replay_before_pad`` slack). The
 queue holds a frame, on every level, and the revision's ``turn`` run has the
 case ``short_replay_after_cut_frames``. Each mutant was built by hand into
 a copy of the patched RTL and fails the new check, and the unmutated copies
-pass (commit 3b1cb80). The mutation check of ``ufa_eco2``, whose draw holds
-the same two, catches both there; that of ``ufa_eco1`` has not been run
-since.
+pass (commit 3b1cb80). The mutation checks of both revisions, whose draws hold
+the same two, catch both (``ufa_eco1``: ``signoff run
+signoff/ufa_eco1.toml --only mutants -j 4``, 30 of 30 and 18 of 20, with
+only 99 and 106 left).
 
 .. list-table::
    :header-rows: 1

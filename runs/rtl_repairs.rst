@@ -453,6 +453,17 @@ of them in the west strip at x < 200 um and near x = 1,700 um, y = 800 um,
 where the new cells sit), and two marker passes over 3,200 nets each kept
 310, so the run was stopped and was not timed on its own extraction.
 
+The clock-tree stage of commit baebbaf (far-sink copies stop at 8 loads on
+their input net, the rest get a buffer beside them) was run on a copy of
+this base's gates database in a scratch folder (``make -o gates clock-tree
+FLOW_BUILD=... THREADS=8``). It made 28 copies and 24 buffers, and its
+largest clock net fanout is 8, so the 5 fanout pins of this layout would
+not return. Its setup on estimates matches run ``outline_pass`` (-0.445
+ns). The project's clock-tree check on its estimates reads 3.311 / 1.025
+ns, earliest ``fb3.macro/A_CLK`` 2.286 ns and latest
+``capacity.drain_mark[2]_reg`` 3.311 ns, so the late tree is not the far
+sinks' doing.
+
 Idle power and mutants
 ----------------------
 
@@ -479,5 +490,7 @@ ECO 1's two survivors without a test (4 and control 108) have checks of
 their own since commit 3b1cb80 (doc/design_review.rst, Surviving mutants).
 ECO 2's mutation check draws the same two and catches them, 4 in the
 ``malformed,registers`` run and 108 in the ``turn`` run, so only 99 and 106
-survive there. The mutation check of ``ufa_eco1`` has not been run again.
+survive there. ``signoff run signoff/ufa_eco1.toml --only mutants -j 4``
+on the same sources (commit 3b1cb80, separate output folder) reads 30 of 30
+and 18 of 20, also with only 99 and 106 left.
 

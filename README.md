@@ -128,7 +128,7 @@ ufa_eco2-checks THREADS=8 POLISH_LAST=settle` (scripts of commit 3b1cb80).
 | patch, proved at 16,977 points | proved | 737 gates, 12 flops | 151 gates |
 | final netlist against patched RTL and its synthesis | proved | pass | pass |
 | testbench runs, RTL / gate netlists | all pass | 16 / 24 of 24 | 16 / 24 of 24 |
-| mutants caught, all / control | bars of the limits | 29 of 30 / 17 of 20 | 30 of 30 / 18 of 20 |
+| mutants caught, all / control | bars of the limits | 30 of 30 / 18 of 20 (`--only mutants` with the checks of commit 3b1cb80; 29 / 17 at its sign-off) | 30 of 30 / 18 of 20 |
 | routing, antennas, DRC, LVS, IR drop | clean, pass | pass | pass |
 | frozen macros and grid | unchanged | pass (`frozen` with the exception mended at commit 9c5763d, `--only frozen` 8 of 8) | pass |
 | cells added plus moved | at most 300 | **871** | 213 |
@@ -142,8 +142,7 @@ ufa_eco2-checks THREADS=8 POLISH_LAST=settle` (scripts of commit 3b1cb80).
 
 ECO 1's twelve flops joined chains 0 to 6. Its mutation check left survivor
 4 of the whole draw and control 108; each now has a check of its own
-(commit 3b1cb80), which ECO 2's check confirms by catching both, and
-ECO 1's mutation check has not been run again. ECO 1's patch is large
+(commit 3b1cb80), and both revisions' mutation checks now catch them. ECO 1's patch is large
 because it changes the queue choice, which feeds the whole fragment-sizing
 cone (signoff/pending, `ufa_eco1:goals`).
 
