@@ -187,7 +187,8 @@ Each is in signoff/pending with its figure, cause and attempts.
 - base slew, load and fanout at slow (13 / 19 / 5 pins) and 2 clock pins at
   typical over 150 ps: the polish stage mends the first two and the far
   clock sinks, and the fanout comes from this run's far-sink copies, fixed
-  at commit baebbaf and not yet laid out;
+  at commit baebbaf, whose clock-tree stage on a scratch copy of this base
+  keeps every clock net at 8 loads or fewer (not yet routed);
 - the project's clock-tree check on all three levels (3.712 / 1.421 ns on
   the base against 2.7 / 0.6 ns);
 - `ufa_eco1`: setup -1.309 ns, electrical, the base's clock pins and the
