@@ -80,9 +80,15 @@ global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 estimate_parasitics -global_routing
 report_stage repaired
 
-# Rebuffer chains that the repair strung are taken out and the repair run again (rebuffer_chains.tcl)
+# Rebuffer chains that the repair strung are taken out and the repair run again (rebuffer_chains.tcl). The removal
+# runs inside an incremental route, which reroutes the merged nets: outside it, the first parasitic update after
+# the removal stopped on a merged net's old segments (GRT-0267) with the clock tree of commit baebbaf.
 source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
-if {[remove_rebuffer_chains] > 0} {
+global_route -start_incremental
+set chain_cells [remove_rebuffer_chains]
+global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
+estimate_parasitics -global_routing
+if {$chain_cells > 0} {
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     global_route -start_incremental
