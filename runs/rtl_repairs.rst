@@ -464,6 +464,20 @@ ns, earliest ``fb3.macro/A_CLK`` 2.286 ns and latest
 ``capacity.drain_mark[2]_reg`` 3.311 ns, so the late tree is not the far
 sinks' doing.
 
+The route stage on that tree first stopped right after taking out 26
+rebuffer-chain cells, at the next parasitic update (``GRT-0267``, a merged
+net whose old segments no longer reached its pins). With the removal inside
+an incremental global route (commit 606ffce) the same probe routed through:
+
+=================== ==========================================================
+step                result
+=================== ==========================================================
+global route        -0.610 ns at slow before repair, -0.043 ns after it;
+                    -0.047 ns and hold +0.031 ns at fast after the chains'
+                    repair, -0.048 ns after the antenna diodes
+detailed route      0 router violations after five iterations, 0 antennas
+=================== ==========================================================
+
 Idle power and mutants
 ----------------------
 

@@ -71,13 +71,17 @@ pending row of the die outline, which had nothing left to cover and is
 removed, so the same layout reads OPEN with the pending list at the head:
 25 groups pass, slack, electrical and clocks are open.
 
-Two script changes at the head have not been through a layout: the
-clock-tree stage's far-sink copies now stop at 8 loads on their input net
-(commit baebbaf; this run's copies left 5 tree buffers over the fanout
-limit), and the polish stage reroutes only nets over the gcells of its new
-cells (commit 4b5c3c6). `make gds` at the head therefore builds a different
-clock tree from the one signed off here; the scripts of commit 39367f4
-rebuild this layout.
+Three script changes at the head have not been through a signed-off
+layout: the clock-tree stage's far-sink copies now stop at 8 loads on their
+input net (commit baebbaf; this run's copies left 5 tree buffers over the
+fanout limit), the route stage takes out rebuffer chains inside an
+incremental global route (commit 606ffce; without it the route stage
+stopped on the new tree), and the polish stage reroutes only nets over the
+gcells of its new cells (commit 4b5c3c6). The first two were run on a
+scratch copy of this base through detailed routing (0 violations, -0.048 ns
+on global-route estimates; runs/rtl_repairs.rst). `make gds` at the head
+therefore builds a different clock tree from the one signed off here; the
+scripts of commit 39367f4 rebuild this layout.
 
 | target (specification) | limit | measured (`outline_pass` unless named) | source |
 |---|---|---|---|
