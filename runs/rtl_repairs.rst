@@ -476,7 +476,16 @@ global route        -0.610 ns at slow before repair, -0.043 ns after it;
                     -0.047 ns and hold +0.031 ns at fast after the chains'
                     repair, -0.048 ns after the antenna diodes
 detailed route      0 router violations after five iterations, 0 antennas
+routed ECO round    on its extraction -0.299 ns on 32 endpoints (outline_pass
+                    -0.149 ns on 33), hold -0.109 ns at fast on 17, 12 slew
+                    and 18 load pins; 494 cells added, +0.011 ns and hold
+                    +0.100 ns on estimates, -0.230 ns on 14 endpoints, hold
+                    +0.061 ns, 10 slew and 15 load pins once routed
+                    (``outline_pass`` -0.176 ns on 6)
 =================== ==========================================================
+
+So the head's tree removes the fanout misses but does not by itself close
+setup or the electrical pins; the probe stopped after this stage.
 
 Idle power and mutants
 ----------------------

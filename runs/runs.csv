@@ -124,3 +124,4 @@ outline_pass_eco1,39367f4,signoff (ECO 1),-1.309,-18.23,0.023,,0,,"SIGNOFF FAIL:
 outline_pass_eco2,39367f4,signoff (ECO 2),-0.954,-7.92,0.007,,0,,"on ufa_eco1 of outline_pass; 184 added, 29 moved (213 disturbed, goal met); SIGNOFF FAIL: 27 pass; failed clocks (the base's 2 pins, row added); open slack (30 endpoints), electrical (32/14/5 at slow); mutants 30/30 and 18/20; power 22.51 mW"
 outline_polish_probe,3b1cb80,polish round 1 (probe),-0.024,,0.100,,310,,"POLISH_REOPEN_MARGIN 0 on the outline_pass settled route, four threads, scratch folder; 20 far clock buffers, 0 slew and 0 load pins and -0.024 on estimates; 2,066 nets rerouted; 309 to 310 router markers (Metal2 spacing and shorts, west strip x < 200 um and x = 1,600 to 1,800 um, y = 800 um) held through two marker passes; stopped"
 outline_cts_probe,dcf94d8,cts (probe),-0.445,-0.74,0.030,,,,"clock-tree stage of commit baebbaf on the outline_pass gates database, scratch folder; 28 far-sink copies and 24 far buffers; largest clock net fanout 8; clock-tree check on estimates 3.311/1.025 ns"
+outline_cts_probe,606ffce,eco (probe),-0.230,-2.08,0.061,,0,,"head's clock tree and route stage on the outline_pass gates database, scratch folder; route 0 violations; on the ECO stage's extraction -0.299 before its round; 494 added; 10 slew, 15 load pins; stopped after this stage"
