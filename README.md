@@ -78,8 +78,10 @@ fanout limit), the route stage takes out rebuffer chains inside an
 incremental global route (commit 606ffce; without it the route stage
 stopped on the new tree), and the polish stage reroutes only nets over the
 gcells of its new cells (commit 4b5c3c6). The first two were run on a
-scratch copy of this base through detailed routing (0 violations, -0.048 ns
-on global-route estimates; runs/rtl_repairs.rst). `make gds` at the head
+scratch copy of this base through the routed ECO round: clock nets keep
+8 loads or fewer and detailed routing ends with 0 violations, but setup
+reads -0.230 ns on 14 endpoints once routed, against -0.176 ns on 6 at the
+same stage of this run (runs/rtl_repairs.rst). `make gds` at the head
 therefore builds a different clock tree from the one signed off here; the
 scripts of commit 39367f4 rebuild this layout.
 
