@@ -175,8 +175,8 @@ cone (signoff/pending, `ufa_eco1:goals`).
   disturbance;
 - the project's scan-shift, TopMetal2, X and idle-power checks on all
   three levels, and the frozen-layout check on both revisions;
-- `make test` through `.ci/run` on a clean clone of commit 63778db with an
-  empty HOME (10 min 52 s), which runs both revisions' benches with the
+- `make test` through `.ci/run` on a clean clone of commit 610381e with an
+  empty HOME (8 min 11 s), which runs both revisions' benches with the
   new mutant checks;
 - the base's hand-off Liberty views at slow, fast and typical, one corner a
   session (`make -o cts views THREADS=8 POLISH_LAST=settle`, this layout).
