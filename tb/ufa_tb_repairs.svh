@@ -846,6 +846,84 @@
     phase_end();
   endtask
 
+  // REPLAY AFTER A SYMBOL-END SPLIT AMONG 8-BYTE FRAMES
+  // Queue 2 holds fragment R, the tail of a frame whose head filled one symbol, outstanding with the 8-byte frame S
+  // after it. Queue 1 holds the tail of frame A, whose head filled one symbol, and six 8-byte frames. The burst under
+  // test has 3 symbols: A's tail, three 8-byte frames, a fourth split at the first symbol's end, the fifth, and
+  // then the replay of R, which a record NACKs a few cycles after the grant. The replay thus follows openings of
+  // 8-byte frames of one queue and the short openings of a split, and its header shares a word with the trailer of
+  // the frame before it.
+  task automatic phase_replay_after_split_among_8_byte_frames();
+    int replay_lengths[4] = '{1, 2, 13, 34};
+    int replayed;
+    int first;
+    int mark;
+    int cases;
+    int taken;
+    string where;
+    phase_start("replay_after_split_among_8_byte_frames");
+    cases = 0;
+    taken = 0;
+    where = "";
+    for (int capacity = 84; capacity <= 90; capacity++) begin
+      start_clean();
+      reg_write(REG_TIMER, {8'h00, 4'd2, 4'd15, 16'd4096});
+      set_capacity(0, capacity, 1);
+      for (int tail_length = 1; tail_length <= 2; tail_length++)
+        foreach (replay_lengths[r])
+          for (int record_edge = 5; record_edge <= 9; record_edge++) begin
+            // frame P, its head in one symbol
+            mac_frame(random_frame(capacity - 12 + replay_lengths[r], 2));
+            idle_cycles(30);
+            first = next_sequence;
+            replayed = (first + 1) % 4096;
+            grant(0, 1);
+            wait_bursts();
+            // frame S, then R and S in one symbol
+            mac_frame(random_frame(8, 2));
+            idle_cycles(30);
+            grant(0, 1);
+            wait_bursts();
+            ack_record(first, 32'h1);
+            // frame A, its head in one symbol, and six 8-byte frames
+            mac_frame(random_frame(capacity - 12 + tail_length, 1));
+            for (int i = 0; i < 6; i++)
+              mac_frame(random_frame(8, 1));
+            idle_cycles(30);
+            grant(0, 1);
+            wait_bursts();
+            idle_cycles(40);
+
+            // burst under test: the record comes record_edge cycles after the grant's negedge
+            gap_clear();
+            mark = log_mark();
+            fork
+              grant_now(0, 3);
+              begin
+                repeat (record_edge) @(negedge core_clk);
+                ack_record_now(replayed, 32'b10);
+              end
+            join
+            mark_nacked(replayed);
+            wait_bursts();
+            cases++;
+            if (replays_in_log(mark, replayed) > 0)
+              taken++;
+            if (gap_cycles > 0)
+              where = {where, $sformatf(" (%0d-byte slot, %0d-byte tail, %0d-byte replay, record %0d: %0d cycles, first at cycle %0d)",
+                                        capacity, tail_length, replay_lengths[r], record_edge, gap_cycles, gap_first)};
+            ack_all();
+            idle_cycles(20);
+          end
+    end
+    note($sformatf("%0d cases, replay in the burst under test in %0d", cases, taken));
+    if (taken < cases / 2)
+      check_fail($sformatf("the replay went in the burst under test in only %0d of %0d cases", taken, cases));
+    if (where != "")
+      check_fail($sformatf("mod_valid low inside a burst of 8-byte frames, a split and a replay:%s", where));
+    phase_end();
+  endtask
+
   task automatic test_repairs();
     watchdog_ns = 6_000_000;
     void'($value$plusargs("phases=%s", phase_list));
@@ -873,4 +951,6 @@
       phase_latency_after_withdrawn_candidate();
     if (phase_wanted("short_replay_before_pad"))
       phase_short_replay_before_pad();
+    if (phase_wanted("replay_after_split_among_8_byte_frames"))
+      phase_replay_after_split_among_8_byte_frames();
   endtask
