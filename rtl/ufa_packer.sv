@@ -166,6 +166,10 @@ module ufa_packer
   logic        issue;
   logic [3:0]  word_bytes;
   logic [11:0] stored_sequence;
+  logic        replay_now;
+  logic [11:0] replay_now_sequence;
+  logic [9:0]  replay_now_address;
+  logic [6:0]  replay_now_words;
 
   assign decision_room = fetch_room && record_room;
 
@@ -224,7 +228,11 @@ module ufa_packer
     .decision_words      (decision_words),
     .decision_shift      (decision_shift),
     .decision_flush      (decision_flush),
-    .decision_store_base (decision_store_base)
+    .decision_store_base (decision_store_base),
+    .replay_now          (replay_now),
+    .replay_now_sequence (replay_now_sequence),
+    .replay_now_address  (replay_now_address),
+    .replay_now_words    (replay_now_words)
   );
 
   assign pk_fragment = pk_alloc;
@@ -251,6 +259,10 @@ module ufa_packer
     .decision_words          (decision_words),
     .decision_shift          (decision_shift),
     .decision_flush          (decision_flush),
+    .replay_now              (replay_now),
+    .replay_now_sequence     (replay_now_sequence),
+    .replay_now_address      (replay_now_address),
+    .replay_now_words        (replay_now_words),
     .fetch_room              (fetch_room),
     .region_base             (region_base),
     .region_size             (region_size),

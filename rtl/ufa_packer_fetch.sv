@@ -15,6 +15,10 @@ module ufa_packer_fetch
   input  logic [7:0]       decision_words,
   input  logic [2:0]       decision_shift,
   input  logic             decision_flush,
+  input  logic             replay_now,          // a replay committed in this cycle
+  input  logic [11:0]      replay_now_sequence,
+  input  logic [9:0]       replay_now_address,
+  input  logic [6:0]       replay_now_words,
   output logic             fetch_room,
 
   input  logic [3:0][4:0]  region_base,
@@ -69,6 +73,10 @@ module ufa_packer_fetch
 
   // JOB QUEUE
   // The decision register is the queue's input stage and is read directly when the queue is empty.
+  // A replay committed while the queue and the decision register are empty is read in its commit
+  // cycle, a cycle before its decision arrives: a replay's header comes from the store, and this
+  // brings it to the emit stage as early as a new fragment's first payload word. The decision then
+  // continues the job, or is dropped when the first read took every word.
   logic [JOB_DEPTH-1:0][JOB_BITS-1:0] jobs;
   logic [1:0]          job_fill;
   logic [JOB_BITS-1:0] incoming_job;
@@ -78,11 +86,18 @@ module ufa_packer_fetch
   logic                job_store;
   logic [1:0]          store_slot;
 
+  logic                direct;          // replay committed now, read at once
+  logic                direct_done;     // the arriving decision's words were all read by that read
+  logic [JOB_BITS-1:0] direct_job;
+
+  assign direct       = replay_now && job_fill == 2'd0 && !decision_valid;
+  assign direct_job   = {KIND_REPLAY, 2'd0, 1'b0, replay_now_sequence, replay_now_address,
+                         {1'b0, replay_now_words}, 3'd0, 1'b0};
   assign incoming_job = {decision_kind, decision_queue, decision_last, decision_sequence,
                          decision_address, decision_words, decision_shift, decision_flush};
-  assign head_job     = (job_fill == 2'd0) ? incoming_job : jobs[0];
-  assign head_valid   = (job_fill != 2'd0) || decision_valid;
-  assign job_store    = decision_valid && !(job_pop && job_fill == 2'd0);
+  assign head_job     = (job_fill != 2'd0) ? jobs[0] : (direct ? direct_job : incoming_job);
+  assign head_valid   = (job_fill != 2'd0) || (decision_valid && !direct_done) || direct;
+  assign job_store    = decision_valid && !direct_done && !(job_pop && job_fill == 2'd0);
   assign store_slot   = (job_pop && job_fill != 2'd0) ? job_fill - 2'd1 : job_fill;
   assign fetch_room   = ({1'b0, job_fill} + {2'd0, decision_valid}) < 3'(JOB_DEPTH);
 
@@ -98,9 +113,11 @@ module ufa_packer_fetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_fill <= 2'd0;
+      job_fill    <= 2'd0;
+      direct_done <= 1'b0;
     end else begin
-      job_fill <= job_fill + {1'b0, job_store} - {1'b0, job_pop && job_fill != 2'd0};
+      job_fill    <= job_fill + {1'b0, job_store} - {1'b0, job_pop && job_fill != 2'd0};
+      direct_done <= direct && job_done;
     end
   end
 
@@ -185,8 +202,10 @@ module ufa_packer_fetch
   // STORE WRITE HOLD
   // A replay read takes a bank ahead of a new store write, which then waits in the bank's hold
   // register. A held write may wait one more cycle for a read, then goes first. A held write is
-  // thus done within two cycles of its request, and the selector takes a replay two cycles
-  // after its last write request at the earliest, so a read never passes its own fragment.
+  // thus done within two cycles of its request. The selector counts written fragments a cycle
+  // late and commits a replay in the third cycle after its last write request at the earliest,
+  // and its first read is registered at the end of that cycle, so a read never passes its own
+  // fragment.
   logic [1:0]       held_valid;
   logic [1:0]       held_waited;
   logic [1:0][8:0]  held_row;

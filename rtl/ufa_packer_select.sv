@@ -66,7 +66,13 @@ module ufa_packer_select
   output logic [7:0]       decision_words,
   output logic [2:0]       decision_shift,
   output logic             decision_flush,
-  output logic [9:0]       decision_store_base
+  output logic [9:0]       decision_store_base,
+
+  // replay committed in this cycle, for the fetch stage's first store read
+  output logic             replay_now,
+  output logic [11:0]      replay_now_sequence,
+  output logic [9:0]       replay_now_address,
+  output logic [6:0]       replay_now_words
 );
 
   localparam logic [1:0] KIND_PAD    = 2'd0;
@@ -190,9 +196,21 @@ module ufa_packer_select
                                        && !(cap_state1 == SLOT_VALID && slot1_space >= replay_need);
 
   // A timeout can make a fragment PENDING before the emit stage has written its store words, so
-  // its replay is not taken until its last word is written. The window is far shorter than half
-  // the sequence space, so the sign of the distance tells the order.
-  assign stored_distance = stored_sequence - rt_replay_sequence;
+  // its replay is not taken until its last word is written. The count is taken a cycle late,
+  // because the fetch stage reads a replay's first words in its commit cycle (see
+  // ufa_packer_fetch, Store write hold). The window is far shorter than half the sequence space,
+  // so the sign of the distance tells the order.
+  logic [11:0] stored_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_late <= 12'd0;
+    end else begin
+      stored_late <= stored_sequence;
+    end
+  end
+
+  assign stored_distance = stored_late - rt_replay_sequence;
   assign replay_stored   = stored_distance != 12'd0 && !stored_distance[11];
 
   assign choice_left = left_now[choice];
@@ -315,6 +333,11 @@ module ufa_packer_select
 
   // An evaluation made in the cycle of a commit saw the old state and is not used.
   assign commit = active && decision_room && lead_ok;
+
+  assign replay_now          = commit && take_replay;
+  assign replay_now_sequence = eval_replay_sequence;
+  assign replay_now_address  = eval_replay_address;
+  assign replay_now_words    = eval_replay_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
