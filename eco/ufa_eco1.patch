@@ -1,6 +1,6 @@
 diff -ruN p0/design.json p1/design.json
---- p0/design.json	2026-12-28 15:24:55.706888270 +0000
-+++ p1/design.json	2026-12-28 15:24:55.716077318 +0000
+--- p0/design.json	2026-12-29 02:15:23.627694775 +0000
++++ p1/design.json	2026-12-29 02:15:23.636396100 +0000
 @@ -77,12 +77,13 @@
        "+test=profiles",
        "+test=backpressure",
@@ -18,8 +18,8 @@ diff -ruN p0/design.json p1/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN p0/rtl/ufa.sv p1/rtl/ufa.sv
---- p0/rtl/ufa.sv	2026-12-28 15:24:55.703968813 +0000
-+++ p1/rtl/ufa.sv	2026-12-28 15:24:55.716322938 +0000
+--- p0/rtl/ufa.sv	2026-12-29 02:15:23.625341638 +0000
++++ p1/rtl/ufa.sv	2026-12-29 02:15:23.636755132 +0000
 @@ -79,6 +79,7 @@
    logic [3:0][10:0] qw_head_length;
    logic [3:0][11:0] qw_head_frame_id;
@@ -45,8 +45,8 @@ diff -ruN p0/rtl/ufa.sv p1/rtl/ufa.sv
      .qw_next_length          (qw_next_length),
      .qw_next_frame_id        (qw_next_frame_id),
 diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
---- p0/rtl/ufa_packer.sv	2026-12-28 15:24:55.704673943 +0000
-+++ p1/rtl/ufa_packer.sv	2026-12-28 15:24:55.716536167 +0000
+--- p0/rtl/ufa_packer.sv	2026-12-29 02:15:23.626062128 +0000
++++ p1/rtl/ufa_packer.sv	2026-12-29 02:15:23.637008116 +0000
 @@ -29,6 +29,7 @@
    input  logic [3:0][10:0] qw_head_length,
    input  logic [3:0][11:0] qw_head_frame_id,
@@ -55,7 +55,7 @@ diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
    input  logic [3:0][9:0]  qw_next_address,
    input  logic [3:0][10:0] qw_next_length,
    input  logic [3:0][11:0] qw_next_frame_id,
-@@ -180,6 +181,7 @@
+@@ -184,6 +185,7 @@
      .qw_head_length      (qw_head_length),
      .qw_head_frame_id    (qw_head_frame_id),
      .qw_next_valid       (qw_next_valid),
@@ -64,8 +64,8 @@ diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
      .qw_next_length      (qw_next_length),
      .qw_next_frame_id    (qw_next_frame_id),
 diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
---- p0/rtl/ufa_packer_select.sv	2026-12-28 15:24:55.703801058 +0000
-+++ p1/rtl/ufa_packer_select.sv	2026-12-28 15:24:55.716727024 +0000
+--- p0/rtl/ufa_packer_select.sv	2026-12-29 02:15:23.626361398 +0000
++++ p1/rtl/ufa_packer_select.sv	2026-12-29 02:15:23.637250530 +0000
 @@ -16,6 +16,7 @@
    input  logic [3:0][10:0] qw_head_length,
    input  logic [3:0][11:0] qw_head_frame_id,
@@ -74,7 +74,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    input  logic [3:0][9:0]  qw_next_address,
    input  logic [3:0][10:0] qw_next_length,
    input  logic [3:0][11:0] qw_next_frame_id,
-@@ -139,12 +140,21 @@
+@@ -145,12 +146,21 @@
    end
  
    // QUEUE CHOICE AND OPENING TEST
@@ -99,7 +99,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    logic       open_ok;
    logic       close_left;
    logic       close_limit;
-@@ -154,7 +164,7 @@
+@@ -160,7 +170,7 @@
    logic signed [11:0] replay_margin;
  
    always_comb begin : queue_choice
@@ -108,7 +108,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
      choice_valid = |waiting;
      choice       = 2'd0;
      for (int q = 0; q < 4; q++) begin
-@@ -162,6 +172,36 @@
+@@ -168,6 +178,36 @@
          choice = 2'(q);
        end
      end
@@ -145,7 +145,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
      open_ok      = space >= OPEN_SPACE;
      close_left   = left_margin - OVERHEAD < OPEN_SPACE;
      close_limit  = limit_margin - OVERHEAD < OPEN_SPACE;
-@@ -217,6 +257,7 @@
+@@ -235,6 +275,7 @@
    logic        eval_open;
    logic        eval_choice_valid;
    logic        eval_choice_blocked;
@@ -153,7 +153,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    logic        eval_close_new;
    logic        eval_close_replay;
    logic [1:0]  eval_queue;
-@@ -236,6 +277,7 @@
+@@ -254,6 +295,7 @@
      eval_open            <= open_ok;
      eval_choice_valid    <= choice_valid && limit_open;
      eval_choice_blocked  <= blocked[choice];
@@ -161,7 +161,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
      eval_close_new       <= close_new;
      eval_close_replay    <= close_replay;
      eval_queue           <= choice;
-@@ -269,6 +311,7 @@
+@@ -287,6 +329,7 @@
    logic [11:0] span_words;
    logic signed [11:0] space_after_new;
    logic signed [11:0] space_after_replay;
@@ -169,7 +169,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
  
    assign words_new            = 7'(({1'b0, eval_length} + 12'd19) >> 3);
    assign store_ok             = rt_store_free >= {4'd0, words_new};
-@@ -278,6 +321,7 @@
+@@ -296,6 +339,7 @@
    assign span_words    = ({1'b0, eval_length} + {9'd0, eval_offset[2:0]} + 12'd7) >> 3;
  
    assign space_after_new    = eval_space_after - signed'({1'b0, eval_length});
@@ -177,7 +177,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
    assign space_after_replay = eval_space_after - signed'({1'b0, eval_replay_length});
  
    // A queue whose visible frames are both cut holds the opening until it pops.
-@@ -330,6 +374,9 @@
+@@ -353,6 +397,9 @@
        cut_frames      <= '0;
        ignore_valid    <= 1'b0;
        ignore_sequence <= 12'd0;
@@ -187,7 +187,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
        decision_valid  <= 1'b0;
        pk_alloc        <= 1'b0;
        pk_replay_take  <= 1'b0;
-@@ -382,6 +429,9 @@
+@@ -405,6 +452,9 @@
            offset[eval_queue]   <= eval_left == eval_length ? 11'd0 : eval_offset + eval_length;
            left[eval_queue]     <= eval_left - eval_length;
            fresh[eval_queue]    <= eval_left == eval_length;
@@ -198,8 +198,8 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
          if (take_replay || take_new) begin
            symbol_fresh <= 1'b0;
 diff -ruN p0/rtl/ufa_pkg.sv p1/rtl/ufa_pkg.sv
---- p0/rtl/ufa_pkg.sv	2026-12-28 15:24:55.705048474 +0000
-+++ p1/rtl/ufa_pkg.sv	2026-12-28 15:24:55.716949992 +0000
+--- p0/rtl/ufa_pkg.sv	2026-12-29 02:15:23.626431710 +0000
++++ p1/rtl/ufa_pkg.sv	2026-12-29 02:15:23.637545943 +0000
 @@ -65,6 +65,6 @@
    localparam logic [15:0] REG_FRAGMENTS   = 16'h0014;
    localparam logic [15:0] REG_GRANTS      = 16'h0015;
@@ -209,8 +209,8 @@ diff -ruN p0/rtl/ufa_pkg.sv p1/rtl/ufa_pkg.sv
  
  endpackage
 diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
---- p0/rtl/ufa_queue_writer.sv	2026-12-28 15:24:55.705121722 +0000
-+++ p1/rtl/ufa_queue_writer.sv	2026-12-28 15:24:55.717115532 +0000
+--- p0/rtl/ufa_queue_writer.sv	2026-12-29 02:15:23.626483777 +0000
++++ p1/rtl/ufa_queue_writer.sv	2026-12-29 02:15:23.637773238 +0000
 @@ -25,6 +25,7 @@
    output logic [3:0][10:0] qw_head_length,
    output logic [3:0][11:0] qw_head_frame_id,
@@ -236,8 +236,8 @@ diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
          if (commit_queue[q]) begin
            write_pointer[q] <= next_address;
 diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
---- p0/tb/ufa_tb.sv	2026-12-28 15:24:55.706564904 +0000
-+++ p1/tb/ufa_tb.sv	2026-12-28 15:24:55.717381580 +0000
+--- p0/tb/ufa_tb.sv	2026-12-29 02:15:23.627308953 +0000
++++ p1/tb/ufa_tb.sv	2026-12-29 02:15:23.638179299 +0000
 @@ -204,7 +204,133 @@
      return (smallest == 0) ? 0 : smallest - 12;
    endfunction
@@ -477,8 +477,8 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
    // WATCHDOG
    initial begin
 diff -ruN p0/tb/ufa_tb_pkg.sv p1/tb/ufa_tb_pkg.sv
---- p0/tb/ufa_tb_pkg.sv	2026-12-28 15:24:55.706659211 +0000
-+++ p1/tb/ufa_tb_pkg.sv	2026-12-28 15:24:55.717694736 +0000
+--- p0/tb/ufa_tb_pkg.sv	2026-12-29 02:15:23.627417215 +0000
++++ p1/tb/ufa_tb_pkg.sv	2026-12-29 02:15:23.638643929 +0000
 @@ -7,7 +7,11 @@
    localparam int WINDOW_MAX     = 192;
    localparam int TB_STORE_WORDS = 1024;
@@ -510,7 +510,7 @@ diff -ruN p0/tb/ufa_tb_pkg.sv p1/tb/ufa_tb_pkg.sv
    endclass
 diff -ruN p0/tb/ufa_tb_revision_tests.svh p1/tb/ufa_tb_revision_tests.svh
 --- p0/tb/ufa_tb_revision_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ p1/tb/ufa_tb_revision_tests.svh	2026-12-28 21:25:38.549132241 +0000
++++ p1/tb/ufa_tb_revision_tests.svh	2026-12-29 02:15:23.638788550 +0000
 @@ -0,0 +1,299 @@
 +  // LATE CHANGES
 +  // 20-byte frames make 32-byte fragments, 20 to a 640-byte symbol and 7 to a 224-byte one.
