@@ -113,11 +113,9 @@ module ufa_packer_fetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_fill    <= 2'd0;
-      direct_done <= 1'b0;
+      job_fill <= 2'd0;
     end else begin
-      job_fill    <= job_fill + {1'b0, job_store} - {1'b0, job_pop && job_fill != 2'd0};
-      direct_done <= direct && job_done;
+      job_fill <= job_fill + {1'b0, job_store} - {1'b0, job_pop && job_fill != 2'd0};
     end
   end
 
@@ -241,6 +239,14 @@ module ufa_packer_fetch
                     && (issue_items == 2'd2 ? room_two : (issue_items == 2'd0 || room_one));
   assign job_done = issue && words_left == {6'd0, word_count};
   assign job_pop  = head_valid && (head_kind == KIND_PAD || job_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direct_done <= 1'b0;
+    end else begin
+      direct_done <= direct && job_done;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
