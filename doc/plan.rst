@@ -644,7 +644,10 @@ A replay read wins a store bank over a new store write. The write waits in
 the bank's hold register and is done within two cycles of its request.
 P1 takes a replay only after its fragment's last store word is written (a
 timeout can make an entry PENDING while its words still wait behind the
-issue point), so a read never passes a write of its own fragment. Store
+issue point), and it counts the written fragments a cycle late. A replay's
+first read is registered at the end of its commit cycle at the earliest
+(see Throughput), three cycles after the last write request, so a read
+never passes a write of its own fragment. Store
 words of an unreleased fragment are never rewritten, because an INFLIGHT
 entry is not released before its read ends.
 
@@ -835,6 +838,23 @@ way. Frame-buffer reads take a word from each bank in a cycle. A payload word
 at any byte offset in the frame is thus built from one read, and store reads do
 the same through the prefetch buffer.
 
+A new fragment's header is built in P1 from the decision, but a replay's
+header is its first store word. When P1 commits a replay while the fetch
+stage holds no job and no decision, the fetch stage takes the replay as its
+job in the commit cycle and registers the first store read then, a cycle
+before the decision arrives; the decision then continues the job, or is
+dropped when that read took every word. The replay's header item is thus
+aligned one cycle ahead of where a new fragment committed at the same edge
+has its first payload item, which comes a word after that fragment's
+header, so a replay needs no more decision lead than a new fragment. The
+case that needs it: openings of 8-byte frames of one queue wait for the pop
+(see Short frames) and only keep pace with the egress, so after the short
+openings of a split at a symbol's end the lead does not build up again, and
+a replay whose header shares a word with the trailer before it has no lead
+to spare. The ``repairs`` phase ``replay_after_split_among_8_byte_frames``
+sweeps that case. When the fetch stage still has a job at the commit, the
+replay's read follows that job's reads, as for a new fragment.
+
 The requirement of one payload word a cycle plus one cycle per header is met
 with margin for frames of 8 bytes or more, since headers and trailers share
 cycles with payload. Shorter frames back to back are limited by P1, as
@@ -955,14 +975,16 @@ not meet the two-cycle decision rhythm before the lead has built.
    * - 11
      - The first payload word is transferred.
 
-A first fragment that is a replay reaches the same edges, because the emit
-stage takes a replay's header item in the cycle in which it is aligned, and
-so does one decided in the same cycle as a dropped candidate. When a release
-withdraws a fitting candidate in the cycle of P1's first commit, that commit
-takes the new fragment of the same evaluation, so it too is chosen at edge 2.
-Every first
-payload word thus comes at edge 11, the specification's limit, with no
-margin. The ``workload`` run reports both latencies, and
+A new fragment decided in the same cycle as a dropped candidate reaches the
+same edges. When a release withdraws a fitting candidate in the cycle of
+P1's first commit, that commit takes the new fragment of the same
+evaluation, so it too is chosen at edge 2. A first fragment that is a
+replay is read from P1's commit cycle (see Throughput), one cycle ahead of
+the table, and the emit stage takes its header item in the cycle in which
+it is aligned; with the same one-cycle wait its first word is transferred
+at edge 9 and its first payload word at edge 10. Every first payload word
+thus comes at edge 11 at the latest, the specification's limit, with no
+margin for a new fragment. The ``workload`` run reports both latencies, and
 ``grant_latency_cycles``, the figure held to the limit, is the largest
 first-payload-word latency.
 

@@ -1,9 +1,9 @@
 RTL repairs after the netlist freeze
 ====================================
 
-Six faults of the frozen RTL were found by running the specification's
+Eight faults of the frozen RTL were found by running the specification's
 cases at the ports of all three revisions. Each was mended at its cause,
-and each has a phase of the new bench run ``repairs``
+and each has a phase of the bench run ``repairs``
 (tb/ufa_tb_repairs.svh) that failed before the mend and passes after it.
 The revision patches in eco/ were rebased in the same commits, so that
 ``ufa_eco1`` and ``ufa_eco2`` carry every mend.
@@ -62,6 +62,16 @@ Faults and mends
      - The commit takes the new fragment of the same evaluation when its
        fitting candidate is no longer shown, else evaluates the opening
        again.
+   * - ``mod_valid`` gap before a replay after a split at a symbol's end
+       among 8-byte frames of one queue
+     - A replay's header item comes from the store and was aligned four
+       cycles after its commit. Openings of 8-byte frames of one queue wait
+       for the pop and only keep pace with the egress, so after the short
+       openings of a split the lead stayed at what the burst's start gave,
+       and the emit stage reached the replay's header, the second item of
+       the word of the trailer before it, after three.
+     - The fetch stage reads a replay committed while it holds no job and
+       no decision in the commit cycle (section below).
 
 Bench
 -----
@@ -127,6 +137,73 @@ lock,design,bench,coverage,mutants -j 6``, commit 3163b05):
 gives one stall cycle fewer at each length than before: 45, 45, 30, 29, 11,
 10 and 6.
 
+Replay after a split among 8-byte frames
+----------------------------------------
+
+The case: slot 0 VALID at 84 to 90 bytes, slot 1 INVALID, ``TIMER`` at
+divider 4,096, timeout 15 and rtt 2. Fragment R, the 1- to 34-byte tail of
+a frame of queue 2 whose head filled one symbol, is outstanding with the
+8-byte frame S after it. Queue 1 holds the 1- or 2-byte tail of frame A and
+six 8-byte frames. A grant of three symbols carries A's tail, three frames,
+a fourth split at the first symbol's end, the fifth, and then the replay
+of R, which a record at 5 to 9 cycles after the grant NACKs. The bench
+phase ``replay_after_split_among_8_byte_frames`` (commit 7422704) sweeps
+the 280 combinations and fails on any cycle with ``mod_valid`` low inside
+the burst.
+
+A trace of the 86-byte, 1-byte-tail case on the RTL before the mend (prints
+in a scratch copy, not committed) showed the candidate shown at edge 38 of
+the burst, the replay committed at edge 39 with the decision lead at 39
+bytes, its header aligned at edge 43, and the emit stage stalled at edge 42
+with the 8-byte frame's trailer item and the replay next, 0 items against
+1 needed.
+
+The mend (commit 9876f2d): when P1 commits a replay while the fetch stage's
+job queue and the decision register are empty, the fetch stage takes the
+replay as its job in that cycle and registers its first store read then;
+the decision that arrives a cycle later continues the job, or is dropped
+when that read took every word. The header then comes a cycle earlier. P1
+compares the replay with the count of written fragments taken a cycle
+late, so the earlier read still comes three cycles after the fragment's
+last store write request, as before, and never passes its held write.
+
+Runs on Verilator builds of each level's patched copy (the bench of commit
+7422704, ``+test=repairs``, seed 1):
+
+=========================================== ============== ==============
+``replay_after_split_among_8_byte_frames``  before         after
+=========================================== ============== ==============
+``ufa``                                     40 of 280 gap  0 of 280
+``ufa_eco1``                                40 of 280 gap  0 of 280
+``ufa_eco2``                                0 of 280       0 of 280
+=========================================== ============== ==============
+
+The 40 are slots of 86 to 88 bytes with the record at 7 or 8 cycles, one
+cycle each; on ``ufa_eco2`` the ECO 2 split rule pads the first symbol's
+end instead. After the mend all twelve bench runs pass on each level's
+build, and on the base ``signoff run signoff/ufa.toml --only
+lock,design,bench,coverage,mutants -j 5`` (run ``replay_lead``, commit
+9876f2d) reads bench 16 of 16, coverage 99.87% of lines and 99.41% of
+branches, mutants 30 of 30 and 18 of 20 (survivors 99 and 106), 0 burst
+stall cycles and 11 cycles to the first payload word. The same command
+with ``--only lock,design,bench,mutants -j 3`` on each revision's patched
+copy reads bench 16 of 16 and mutants 30 of 30 and 18 of 20 (survivors 99
+and 106) on ``ufa_eco1`` and on ``ufa_eco2``, 0 stall cycles and 11 cycles
+on both. Commit 2d193d3 then moved one register's declaration ahead of its
+use, which the X check's strict reader required; the logic is the same,
+and the layout runs below use that commit.
+
+A replay that opens a burst is now read a cycle earlier: a scratch phase
+(not committed) of a 20- to 200-byte replay as the first fragment measured
+10 cycles to the first payload word after the mend and 11 before; new
+fragments stay at 11. Scratch phases that found no gap before or after the
+mend, so they do not tell the two apart: a replay as the first fragment
+followed by 8-byte and 8- to 30-byte frames (0 of 300 rounds, seeds 5 to
+8), and random NACKs at -2 to 14 cycles around grants of 2 to 4 symbols of
+40 to 200 bytes among frames of 8 to 90 bytes (0 of 400, seeds 6 to 8 and
+11). ``make short-frames`` is unchanged (45, 45, 30, 29, 11, 10 and 6 stall
+cycles at 1 to 7 bytes).
+
 Weaknesses found and not mended
 -------------------------------
 
@@ -136,13 +213,16 @@ Weaknesses found and not mended
   the reset value and the check reports an error, on the frozen and on the
   repaired RTL alike. The committed bench uses fixed two-flop delays and is
   not affected.
-- ``mod_valid`` falls inside a burst of a 1- or 2-byte cut tail, a frame of 1
-  to 8 bytes in the same queue and the replay of a 1- or 2-byte fragment, on
-  the base (213 of 300 random rounds of scratch phases) and, with up to four
-  more frames of 1 to 24 bytes in random queues, on ``ufa_eco1`` (15 to 17 of
-  1,500 rounds). It belongs with the listed stall of back-to-back frames of 1
-  to 7 bytes (doc/plan.rst, Short frames), but the 8-byte frame lies outside
-  that case. The base's bench has no phase for it.
+- ``mod_valid`` can fall inside a burst of a 1- or 2-byte cut tail, a frame
+  of 1 to 7 bytes in the same queue and the replay of a 1- or 2-byte
+  fragment: a scratch phase of that shape (not committed, 300 rounds, seed
+  7) gapped in 2 of 132 rounds with a 1- to 7-byte frame after the mend of
+  commit 9876f2d and 7 of 132 before, and in 0 of 168 rounds with an 8-byte
+  frame both before and after. It belongs with the listed stall of short
+  frames (doc/plan.rst, Short frames). With 8-byte frames the gap is the
+  one that ``replay_after_split_among_8_byte_frames`` sweeps, which fails
+  before the mend above and passes after it; the scratch phase of this
+  entry's shape did not reach it either before or after.
 - The bench counts cycles with ``mod_valid`` low inside a burst everywhere,
   but only the sustained workload and a few phases that measure the gap
   fail on them, so a gap elsewhere in the other runs passes.
