@@ -15,7 +15,15 @@ delete t:\$print
 opt -purge
 
 # CLOCK GATES
-# Enable groups below CLOCK_GATE_MIN_FLOPS keep their muxes, since a gate there costs more area than it saves
+# Enable groups below CLOCK_GATE_MIN_FLOPS keep their muxes, since a gate there costs more area than it saves.
+# P1's symbol count keeps its muxes too. It loads at the grant handshake, so its enable comes from the sch_ ports
+# after their input delay and from P1's commit, and a gate's enable must settle before the gate's own clock, a
+# tree level ahead of the flops' clock. Gated, it missed setup by 0.70 ns at global route (run lead_gated); as
+# plain flops it met at the same stage (run outline_pass, +0.05 ns).
+foreach wire {packer.u_select.symbols_after} {
+    select -assert-min 1 w:$wire %ci1 w:$wire %d
+    dffunmap -ce-only w:$wire %ci1 w:$wire %d
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # REGISTER NAMES
