@@ -125,3 +125,7 @@ outline_pass_eco2,39367f4,signoff (ECO 2),-0.954,-7.92,0.007,,0,,"on ufa_eco1 of
 outline_polish_probe,3b1cb80,polish round 1 (probe),-0.024,,0.100,,310,,"POLISH_REOPEN_MARGIN 0 on the outline_pass settled route, four threads, scratch folder; 20 far clock buffers, 0 slew and 0 load pins and -0.024 on estimates; 2,066 nets rerouted; 309 to 310 router markers (Metal2 spacing and shorts, west strip x < 200 um and x = 1,600 to 1,800 um, y = 800 um) held through two marker passes; stopped"
 outline_cts_probe,dcf94d8,cts (probe),-0.445,-0.74,0.030,,,,"clock-tree stage of commit baebbaf on the outline_pass gates database, scratch folder; 28 far-sink copies and 24 far buffers; largest clock net fanout 8; clock-tree check on estimates 3.311/1.025 ns"
 outline_cts_probe,606ffce,eco (probe),-0.230,-2.08,0.061,,0,,"head's clock tree and route stage on the outline_pass gates database, scratch folder; route 0 violations; on the ECO stage's extraction -0.299 before its round; 494 added; 10 slew, 15 load pins; stopped after this stage"
+replay_lead,9876f2d,"bench (--only lock,design,bench,coverage,mutants)",,,,,,,"replay read in its commit cycle; bench 16/16, coverage 99.87% lines 99.41% branches, mutants 30/30 and 18/20 (99, 106); 0 stall cycles, 11 cycles to the first payload word; revisions (--only lock,design,bench,mutants) 16/16, 30/30, 18/20 each"
+lead_gated,2d193d3,place,-0.59,-5.85,,,,1854272,"make gds THREADS=8 POLISH_LAST=settle; 49,906 cells, 161 clock gates; symbols_after behind a clock gate"
+lead_gated,2d193d3,cts,-1.094,-4.88,0.030,,,,"largest clock net fanout 8; registers 2.534 to 3.251 ns on estimates after trimming; worst the symbols_after clock gate's enable"
+lead_gated,2d193d3,route (global),-0.700,-5.71,0.030,0,,,"stopped before detailed routing (limit 0.1 ns): the symbols_after gate's enable from sch_grant_count and P1's commit, the gate placed with its flops by the sch_ pins 2 mm from its enable logic; fixed at af653f1 by keeping the muxes"
