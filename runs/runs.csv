@@ -129,3 +129,8 @@ replay_lead,9876f2d,"bench (--only lock,design,bench,coverage,mutants)",,,,,,,"r
 lead_gated,2d193d3,place,-0.59,-5.85,,,,1854272,"make gds THREADS=8 POLISH_LAST=settle; 49,906 cells, 161 clock gates; symbols_after behind a clock gate"
 lead_gated,2d193d3,cts,-1.094,-4.88,0.030,,,,"largest clock net fanout 8; registers 2.534 to 3.251 ns on estimates after trimming; worst the symbols_after clock gate's enable"
 lead_gated,2d193d3,route (global),-0.700,-5.71,0.030,0,,,"stopped before detailed routing (limit 0.1 ns): the symbols_after gate's enable from sch_grant_count and P1's commit, the gate placed with its flops by the sch_ pins 2 mm from its enable logic; fixed at af653f1 by keeping the muxes"
+lead_pass,af653f1,place,0.16,0.00,,,,,"RTL 2d193d3 (replay read in its commit cycle), symbols_after left ungated; make gds THREADS=8 POLISH_LAST=settle; 49,859 cells, 165 clock gates"
+lead_pass,af653f1,cts,0.007,0.00,0.029,,,,"head's tree (far-sink copies stop at 8 loads): largest clock net fanout 8; clock-tree check on estimates 2.765/0.637 ns"
+lead_pass,af653f1,route,-0.056,-0.06,0.026,0,0,,"global route -1.459 before repair, +0.033 after, -0.056 after antennas; detailed route 0 violations; tree on global route 2.266 to 3.176 ns"
+lead_pass,af653f1,eco,-0.212,-0.49,0.021,,0,,"on its extraction -0.578 on 107 endpoints before the round; 415 added, 15 moved; +0.116 on estimates, -0.212 on 7 once routed; 6 slew, 11 load pins"
+lead_pass,e172b10,signoff (settled route),-0.212,-0.49,0.021,,0,3793176,"SIGNOFF OPEN: 26 pass; open slack (7 endpoints, worst packer.decision_valid_reg to packer.st_address[5]_reg), electrical (6 slew, 11 load, 0 fanout at slow), clocks (6 pins, 160.3 ps); power 21.33 mW; mutants 30/30 and 18/20"
