@@ -924,6 +924,92 @@
     phase_end();
   endtask
 
+  // REPLAY OPENING A BURST BEFORE ONE QUEUE'S 8-BYTE FRAMES
+  // Queue 0 holds fragment R, the 1- or 2-byte tail of frame P whose head filled one symbol, outstanding with the
+  // 8-byte frame S after it. Queue 3 holds the tail of frame A, whose head filled one symbol, and six 8-byte frames.
+  // A record NACKs R and releases S 9 to 15 cycles before a grant of 3 symbols, so the replay of R opens the burst
+  // and A's tail and the 8-byte frames, which wait for their queue's pop, follow it. The burst must carry no cycle
+  // with mod_valid low and its first payload word must come within 11 cycles of the grant.
+  task automatic phase_replay_opening_burst_before_8_byte_frames();
+    int capacities[7] = '{84, 95, 105, 118, 132, 150, 172};
+    int replayed;
+    int first;
+    int mark;
+    int cases;
+    int taken;
+    int worst_latency;
+    string where;
+    string late;
+    phase_start("replay_opening_burst_before_8_byte_frames");
+    cases = 0;
+    taken = 0;
+    worst_latency = 0;
+    where = "";
+    late = "";
+    foreach (capacities[c]) begin
+      start_clean();
+      reg_write(REG_TIMER, {8'h00, 4'd2, 4'd15, 16'd4096});
+      set_capacity(0, capacities[c], 1);
+      for (int replay_length = 1; replay_length <= 2; replay_length++)
+        for (int tail_length = 1; tail_length <= 2; tail_length++)
+          for (int lead = 9; lead <= 15; lead++) begin
+            // frame P, its head in one symbol
+            mac_frame(random_frame(capacities[c] - 12 + replay_length, 0));
+            idle_cycles(30);
+            first = next_sequence;
+            replayed = (first + 1) % 4096;
+            grant(0, 1);
+            wait_bursts();
+            // frame S, then R and S in one symbol
+            mac_frame(random_frame(8, 0));
+            idle_cycles(30);
+            grant(0, 1);
+            wait_bursts();
+            ack_record(first, 32'h1);
+            // frame A, its head in one symbol, and six 8-byte frames
+            mac_frame(random_frame(capacities[c] - 12 + tail_length, 3));
+            for (int i = 0; i < 6; i++)
+              mac_frame(random_frame(8, 3));
+            idle_cycles(30);
+            grant(0, 1);
+            wait_bursts();
+            idle_cycles(40);
+
+            // burst under test: the record is taken `lead` cycles before the grant handshake
+            gap_clear();
+            payload_latency = -1;
+            mark = log_mark();
+            ack_record_now(replayed, 32'b10);
+            mark_nacked(replayed);
+            repeat (lead - 1) @(negedge core_clk);
+            grant_now(0, 3);
+            wait_bursts();
+            cases++;
+            if (replays_in_log(mark, replayed) > 0)
+              taken++;
+            if (payload_latency > worst_latency)
+              worst_latency = int'(payload_latency);
+            if (gap_cycles > 0)
+              where = {where, $sformatf(" (%0d-byte slot, %0d-byte replay, %0d-byte tail, record %0d cycles before: %0d cycles, first at cycle %0d)",
+                                        capacities[c], replay_length, tail_length, lead, gap_cycles, gap_first)};
+            if (payload_latency < 0 || payload_latency > 11)
+              late = {late, $sformatf(" (%0d-byte slot, %0d-byte replay, %0d-byte tail, record %0d cycles before: %0d)",
+                                      capacities[c], replay_length, tail_length, lead, payload_latency)};
+            ack_all();
+            idle_cycles(20);
+          end
+    end
+    note($sformatf("%0d cases, replay in the burst under test in %0d, first payload word at most %0d cycles after the grant",
+                   cases, taken, worst_latency));
+    if (taken != cases)
+      check_fail($sformatf("the replay went in the burst under test in only %0d of %0d cases", taken, cases));
+    if (late != "")
+      check_fail($sformatf("first payload word later than 11 cycles after the grant:%s", late));
+    if (where != "")
+      check_fail($sformatf("mod_valid low inside a burst opened by a replay before 8-byte frames of one queue:%s", where));
+    phase_end();
+  endtask
+
   task automatic test_repairs();
     watchdog_ns = 6_000_000;
     void'($value$plusargs("phases=%s", phase_list));
@@ -953,4 +1039,6 @@
       phase_short_replay_before_pad();
     if (phase_wanted("replay_after_split_among_8_byte_frames"))
       phase_replay_after_split_among_8_byte_frames();
+    if (phase_wanted("replay_opening_burst_before_8_byte_frames"))
+      phase_replay_opening_burst_before_8_byte_frames();
   endtask
