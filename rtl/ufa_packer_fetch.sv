@@ -73,10 +73,11 @@ module ufa_packer_fetch
 
   // JOB QUEUE
   // The decision register is the queue's input stage and is read directly when the queue is empty.
-  // A replay committed while the queue and the decision register are empty is read in its commit
-  // cycle, a cycle before its decision arrives: a replay's header comes from the store, and this
-  // brings it to the emit stage as early as a new fragment's first payload word. The decision then
-  // continues the job, or is dropped when the first read took every word.
+  // A replay committed after the burst's first opening, while the queue and the decision register
+  // are empty, is read in its commit cycle, a cycle before its decision arrives: a replay's header
+  // comes from the store, and this brings it to the emit stage as early as a new fragment's first
+  // payload word. The decision then continues the job, or is dropped when the first read took every
+  // word. The selector does not offer a replay that opens a burst (ufa_packer_select, opened).
   logic [JOB_DEPTH-1:0][JOB_BITS-1:0] jobs;
   logic [1:0]          job_fill;
   logic [JOB_BITS-1:0] incoming_job;
@@ -148,16 +149,10 @@ module ufa_packer_fetch
   logic [7:0]  job_words_left;
   logic        is_new;
   logic        is_replay;
-  logic [9:0]  address;
   logic [7:0]  words_left;
-  logic [9:0]  bound_first;
-  logic [9:0]  bound_last;
   logic [9:0]  address_next;
   logic [9:0]  address_after;
-  logic [1:0]  items_one;
-  logic [1:0]  items_two;
   logic        use_two;
-  logic        can_issue;
   logic [1:0]  word_count;
   logic [1:0]  issue_items;
   logic        issue;
@@ -165,37 +160,92 @@ module ufa_packer_fetch
   logic        first_bank;
   logic [4:0]  reserved;
   logic [1:0]  item_pop_late;
+  logic [1:0]  read_bank;
+  logic [1:0][8:0] read_row;
 
-  assign is_new     = head_kind == KIND_NEW;
-  assign is_replay  = head_kind == KIND_REPLAY;
-  assign address    = job_started ? job_address : head_address;
-  assign words_left = job_started ? job_words_left : head_words;
-  assign first_bank = address[0];
+  // The stage is evaluated on the queue's head and on a replay read in its commit cycle, and the
+  // direct-read flag picks the result last: the flag comes late in the cycle, from the selector's
+  // commit, and this keeps it off the address arithmetic.
+  typedef struct packed {
+    logic            is_new;
+    logic            is_replay;
+    logic [7:0]      words_left;
+    logic [9:0]      address_next;
+    logic [9:0]      address_after;
+    logic            use_two;
+    logic [1:0]      word_count;
+    logic [1:0]      issue_items;
+    logic            issue;
+    logic            job_done;
+    logic            first_bank;
+    logic [1:0]      read_bank;
+    logic [1:0][8:0] read_row;
+  } issue_t;
 
-  assign bound_first = is_replay ? 10'd0 : region_first[head_queue];
-  assign bound_last  = is_replay ? 10'd1023 : region_last[head_queue];
-
-  always_comb begin
-    address_next  = address + 10'd1;
-    address_after = address + 10'd2;
-    if (address == bound_last) begin
-      address_next  = bound_first;
-      address_after = bound_first + 10'd1;
-    end else if (address == bound_last - 10'd1) begin
-      address_after = bound_first;
-    end
-  end
-
+  // A replay reads the store, whose words wrap at its end; a new fragment reads its queue's region.
   // Every issue cycle adds at most two items, so a third item from a flush waits a cycle.
-  always_comb begin
-    if (head_shift == 3'd0) begin
+  function automatic issue_t issue_eval(input logic [JOB_BITS-1:0] job, input logic valid,
+                                        input logic started, input logic [9:0] started_address,
+                                        input logic [7:0] started_words,
+                                        input logic [3:0][9:0] first_rows, input logic [3:0][9:0] last_rows,
+                                        input logic [1:0] free, input logic room1, input logic room2);
+    issue_t      r;
+    logic [1:0]  kind;
+    logic [1:0]  queue;
+    logic        last;
+    logic [11:0] sequence_number;
+    logic [9:0]  job_first;
+    logic [7:0]  words;
+    logic [2:0]  shift;
+    logic        flush;
+    logic [9:0]  address;
+    logic [9:0]  bound_first;
+    logic [9:0]  bound_last;
+    logic [1:0]  items_one;
+    logic [1:0]  items_two;
+    logic        can_issue;
+    {kind, queue, last, sequence_number, job_first, words, shift, flush} = job;
+    r.is_new       = kind == KIND_NEW;
+    r.is_replay    = kind == KIND_REPLAY;
+    address        = started ? started_address : job_first;
+    r.words_left   = started ? started_words : words;
+    r.first_bank   = address[0];
+    bound_first    = r.is_replay ? 10'd0 : first_rows[queue];
+    bound_last     = r.is_replay ? 10'd1023 : last_rows[queue];
+    r.address_next  = address + 10'd1;
+    r.address_after = address + 10'd2;
+    if (address == bound_last) begin
+      r.address_next  = bound_first;
+      r.address_after = bound_first + 10'd1;
+    end else if (address == bound_last - 10'd1) begin
+      r.address_after = bound_first;
+    end
+    if (shift == 3'd0) begin
       items_one = 2'd1;
       items_two = 2'd2;
     end else begin
-      items_one = {1'b0, job_started} + {1'b0, head_flush && words_left == 8'd1};
-      items_two = {1'b0, job_started} + 2'd1 + {1'b0, head_flush && words_left == 8'd2};
+      items_one = {1'b0, started} + {1'b0, flush && r.words_left == 8'd1};
+      items_two = {1'b0, started} + 2'd1 + {1'b0, flush && r.words_left == 8'd2};
     end
-  end
+    if (r.is_replay) begin
+      can_issue = free[r.first_bank];
+      r.use_two = r.words_left >= 8'd2 && free[!r.first_bank];
+    end else begin
+      can_issue = 1'b1;
+      r.use_two = r.words_left >= 8'd2 && items_two != 2'd3;
+    end
+    r.word_count  = r.use_two ? 2'd2 : 2'd1;
+    r.issue_items = r.is_replay ? r.word_count : (r.use_two ? items_two : items_one);
+    r.issue       = valid && kind != KIND_PAD && can_issue
+                    && (r.issue_items == 2'd2 ? room2 : (r.issue_items == 2'd0 || room1));
+    r.job_done    = r.issue && r.words_left == {6'd0, r.word_count};
+    for (int b = 0; b < 2; b++) begin
+      r.read_bank[b] = r.issue && ((r.first_bank == 1'(b)) || r.use_two);
+      r.read_row[b]  = (r.first_bank == 1'(b)) ? address[9:1] : r.address_next[9:1];
+    end
+    return r;
+  endfunction
+
 
   // STORE WRITE HOLD
   // A replay read takes a bank ahead of a new store write, which then waits in the bank's hold
@@ -214,18 +264,6 @@ module ufa_packer_fetch
 
   assign bank_free = ~held_valid | (~held_waited & ~store_write);
 
-  always_comb begin
-    if (is_replay) begin
-      can_issue = bank_free[first_bank];
-      use_two   = words_left >= 8'd2 && bank_free[!first_bank];
-    end else begin
-      can_issue = 1'b1;
-      use_two   = words_left >= 8'd2 && items_two != 2'd3;
-    end
-    word_count  = use_two ? 2'd2 : 2'd1;
-    issue_items = is_replay ? word_count : (use_two ? items_two : items_one);
-  end
-
   // Room for one or two more items is known from the registered count alone.
   logic [4:0] reserved_kept;
   logic       room_one;
@@ -235,9 +273,33 @@ module ufa_packer_fetch
   assign room_one      = reserved <= 5'(ITEM_DEPTH - 1);
   assign room_two      = reserved <= 5'(ITEM_DEPTH - 2);
 
-  assign issue    = head_valid && head_kind != KIND_PAD && can_issue
-                    && (issue_items == 2'd2 ? room_two : (issue_items == 2'd0 || room_one));
-  assign job_done = issue && words_left == {6'd0, word_count};
+  logic [JOB_BITS-1:0] queue_job;       // the head when no replay is read in its commit cycle
+  logic                queue_valid;
+  issue_t              issue_queue;
+  issue_t              issue_direct;
+  issue_t              issue_pick;
+
+  assign queue_job    = (job_fill != 2'd0) ? jobs[0] : incoming_job;
+  assign queue_valid  = (job_fill != 2'd0) || (decision_valid && !direct_done);
+  assign issue_queue  = issue_eval(queue_job, queue_valid, job_started, job_address, job_words_left,
+                                   region_first, region_last, bank_free, room_one, room_two);
+  assign issue_direct = issue_eval(direct_job, 1'b1, job_started, job_address, job_words_left,
+                                   region_first, region_last, bank_free, room_one, room_two);
+  assign issue_pick   = direct ? issue_direct : issue_queue;
+
+  assign is_new        = issue_pick.is_new;
+  assign is_replay     = issue_pick.is_replay;
+  assign words_left    = issue_pick.words_left;
+  assign address_next  = issue_pick.address_next;
+  assign address_after = issue_pick.address_after;
+  assign use_two       = issue_pick.use_two;
+  assign word_count    = issue_pick.word_count;
+  assign issue_items   = issue_pick.issue_items;
+  assign issue         = issue_pick.issue;
+  assign job_done      = issue_pick.job_done;
+  assign first_bank    = issue_pick.first_bank;
+  assign read_bank     = issue_pick.read_bank;
+  assign read_row      = issue_pick.read_row;
   assign job_pop  = head_valid && (head_kind == KIND_PAD || job_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,16 +323,6 @@ module ufa_packer_fetch
   end
 
   // SRAM INPUT REGISTERS
-  logic [1:0] read_bank;
-  logic [1:0][8:0] read_row;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      read_bank[b] = issue && ((first_bank == 1'(b)) || use_two);
-      read_row[b]  = (first_bank == 1'(b)) ? address[9:1] : address_next[9:1];
-    end
-  end
-
   assign replay_bank = is_replay ? read_bank : 2'b00;
   assign write_bank  = ~replay_bank & (held_valid | store_write);
 

@@ -334,7 +334,22 @@ module ufa_packer_select
   // An evaluation made in the cycle of a commit saw the old state and is not used.
   assign commit = active && decision_room && lead_ok;
 
-  assign replay_now          = commit && take_replay;
+  // The fetch stage reads a replay's first store words in its commit cycle only once the burst's first opening
+  // is committed. The first opening keeps the issue point's wait for a second item (ufa_packer_emit, start_seen),
+  // so a replay that opens a burst is read in the cycle after its commit, like a new fragment.
+  logic opened;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opened <= 1'b0;
+    end else if (start) begin
+      opened <= 1'b0;
+    end else if (commit && (take_replay || take_new || take_pad)) begin
+      opened <= 1'b1;
+    end
+  end
+
+  assign replay_now          = commit && take_replay && opened;
   assign replay_now_sequence = eval_replay_sequence;
   assign replay_now_address  = eval_replay_address;
   assign replay_now_words    = eval_replay_words;
