@@ -134,3 +134,4 @@ lead_pass,af653f1,cts,0.007,0.00,0.029,,,,"head's tree (far-sink copies stop at 
 lead_pass,af653f1,route,-0.056,-0.06,0.026,0,0,,"global route -1.459 before repair, +0.033 after, -0.056 after antennas; detailed route 0 violations; tree on global route 2.266 to 3.176 ns"
 lead_pass,af653f1,eco,-0.212,-0.49,0.021,,0,,"on its extraction -0.578 on 107 endpoints before the round; 415 added, 15 moved; +0.116 on estimates, -0.212 on 7 once routed; 6 slew, 11 load pins"
 lead_pass,e172b10,signoff (settled route),-0.212,-0.49,0.021,,0,3793176,"SIGNOFF OPEN: 26 pass; open slack (7 endpoints, worst packer.decision_valid_reg to packer.st_address[5]_reg), electrical (6 slew, 11 load, 0 fanout at slow), clocks (6 pins, 160.3 ps); power 21.33 mW; mutants 30/30 and 18/20"
+lead_pass_eco1,e172b10,signoff (ECO 1),-1.461,,0.020,,,,"on ufa_eco1 of lead_pass (make ufa_eco2-gds THREADS=8 POLISH_LAST=settle, route stage 748 added, 480 removed, 8 moved, 15 resized); signoff run signoff/ufa_eco1.toml -j 6 --record wrote these figures to runs/signoff.csv (disturbed 756, power 21.36 mW, 49,698 synthesized cells); its verdict, report and build folder were lost with the machine before they were read"

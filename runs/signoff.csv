@@ -30,20 +30,20 @@ ufa_eco1,bench_idle_start_ns,243671
 ufa_eco1,bench_load_end_ns,243323
 ufa_eco1,bench_load_start_ns,176442
 ufa_eco1,bench_window_fragments,64
-ufa_eco1,cell_area_um2,1.03579e+06
-ufa_eco1,cells_disturbed,871
+ufa_eco1,cell_area_um2,1.02742e+06
+ufa_eco1,cells_disturbed,756
 ufa_eco1,core_area_um2,3.70887e+06
 ufa_eco1,die_area_um2,3.79318e+06
-ufa_eco1,excepted_endpoints,4964
+ufa_eco1,excepted_endpoints,4998
 ufa_eco1,exceptions,16
-ufa_eco1,hold_slack_ns,0.022865
+ufa_eco1,hold_slack_ns,0.019805
 ufa_eco1,max_delays_ns,8.695
 ufa_eco1,period_ns,8.695
-ufa_eco1,power_mw,21.5747
-ufa_eco1,setup_slack_ns,-1.30889
-ufa_eco1,synth_cells,49579
-ufa_eco1,timed_endpoints,35808
-ufa_eco1,wire_length_um,3.86451e+06
+ufa_eco1,power_mw,21.358
+ufa_eco1,setup_slack_ns,-1.4611
+ufa_eco1,synth_cells,49698
+ufa_eco1,timed_endpoints,35853
+ufa_eco1,wire_length_um,3.59825e+06
 ufa_eco2,bench_burst_stall_cycles,0
 ufa_eco2,bench_cycles,29596
 ufa_eco2,bench_grant_first_word_cycles,10
