@@ -400,6 +400,34 @@ foreach inst [$block getInsts] {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr index
 }
+# A gate and its copies near their sinks share one enable net, which then runs to every copy. One weak driver
+# there missed the clock-gating check by 0.39 ns at this stage (run opened_gated). The same strong buffer takes
+# each such net's gate pins.
+set shared_index 0
+set shared_nets {}
+set shared_seen [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GATE] getNet]
+    if {$net eq "NULL" || [dict exists $shared_seen [$net getName]]} continue
+    dict set shared_seen [$net getName] 1
+    lappend shared_nets $net
+}
+foreach net $shared_nets {
+    set gate_pins {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "GATE" || [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        lappend gate_pins [get_pins "[[$iterm getInst] getName]/GATE"]
+    }
+    if {[llength $gate_pins] < 2} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [pin_center $driver] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $gate_pins -buffer_name "shared_enable_buffer_$shared_index" \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr shared_index
+}
+puts "Shared enable buffers: $shared_index"
 repair_design
 detailed_placement
 report_stage design
