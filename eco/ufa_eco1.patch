@@ -1,6 +1,6 @@
 diff -ruN p0/design.json p1/design.json
---- p0/design.json	2026-12-30 01:36:18.959680754 +0000
-+++ p1/design.json	2026-12-30 01:36:18.968634761 +0000
+--- p0/design.json	2026-12-30 02:59:55.926606689 +0000
++++ p1/design.json	2026-12-30 02:59:55.935835662 +0000
 @@ -77,12 +77,13 @@
        "+test=profiles",
        "+test=backpressure",
@@ -18,8 +18,8 @@ diff -ruN p0/design.json p1/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN p0/rtl/ufa.sv p1/rtl/ufa.sv
---- p0/rtl/ufa.sv	2026-12-30 01:36:18.956238166 +0000
-+++ p1/rtl/ufa.sv	2026-12-30 01:36:18.969188904 +0000
+--- p0/rtl/ufa.sv	2026-12-30 02:59:55.924713057 +0000
++++ p1/rtl/ufa.sv	2026-12-30 02:59:55.936109334 +0000
 @@ -79,6 +79,7 @@
    logic [3:0][10:0] qw_head_length;
    logic [3:0][11:0] qw_head_frame_id;
@@ -45,8 +45,8 @@ diff -ruN p0/rtl/ufa.sv p1/rtl/ufa.sv
      .qw_next_length          (qw_next_length),
      .qw_next_frame_id        (qw_next_frame_id),
 diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
---- p0/rtl/ufa_packer.sv	2026-12-30 01:36:18.957055015 +0000
-+++ p1/rtl/ufa_packer.sv	2026-12-30 01:36:18.969540511 +0000
+--- p0/rtl/ufa_packer.sv	2026-12-30 02:59:55.925262050 +0000
++++ p1/rtl/ufa_packer.sv	2026-12-30 02:59:55.936319219 +0000
 @@ -29,6 +29,7 @@
    input  logic [3:0][10:0] qw_head_length,
    input  logic [3:0][11:0] qw_head_frame_id,
@@ -55,7 +55,7 @@ diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
    input  logic [3:0][9:0]  qw_next_address,
    input  logic [3:0][10:0] qw_next_length,
    input  logic [3:0][11:0] qw_next_frame_id,
-@@ -184,6 +185,7 @@
+@@ -192,6 +193,7 @@
      .qw_head_length      (qw_head_length),
      .qw_head_frame_id    (qw_head_frame_id),
      .qw_next_valid       (qw_next_valid),
@@ -64,8 +64,8 @@ diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
      .qw_next_length      (qw_next_length),
      .qw_next_frame_id    (qw_next_frame_id),
 diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
---- p0/rtl/ufa_packer_select.sv	2026-12-30 01:36:18.957581606 +0000
-+++ p1/rtl/ufa_packer_select.sv	2026-12-30 01:36:18.969927467 +0000
+--- p0/rtl/ufa_packer_select.sv	2026-12-30 02:59:55.925430717 +0000
++++ p1/rtl/ufa_packer_select.sv	2026-12-30 02:59:55.936546722 +0000
 @@ -16,6 +16,7 @@
    input  logic [3:0][10:0] qw_head_length,
    input  logic [3:0][11:0] qw_head_frame_id,
@@ -198,8 +198,8 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
          if (take_replay || take_new) begin
            symbol_fresh <= 1'b0;
 diff -ruN p0/rtl/ufa_pkg.sv p1/rtl/ufa_pkg.sv
---- p0/rtl/ufa_pkg.sv	2026-12-30 01:36:18.957709004 +0000
-+++ p1/rtl/ufa_pkg.sv	2026-12-30 01:36:18.970398501 +0000
+--- p0/rtl/ufa_pkg.sv	2026-12-30 02:59:55.925526176 +0000
++++ p1/rtl/ufa_pkg.sv	2026-12-30 02:59:55.936786602 +0000
 @@ -65,6 +65,6 @@
    localparam logic [15:0] REG_FRAGMENTS   = 16'h0014;
    localparam logic [15:0] REG_GRANTS      = 16'h0015;
@@ -209,8 +209,8 @@ diff -ruN p0/rtl/ufa_pkg.sv p1/rtl/ufa_pkg.sv
  
  endpackage
 diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
---- p0/rtl/ufa_queue_writer.sv	2026-12-30 01:36:18.957786256 +0000
-+++ p1/rtl/ufa_queue_writer.sv	2026-12-30 01:36:18.970645927 +0000
+--- p0/rtl/ufa_queue_writer.sv	2026-12-30 02:59:55.925564531 +0000
++++ p1/rtl/ufa_queue_writer.sv	2026-12-30 02:59:55.936955733 +0000
 @@ -25,6 +25,7 @@
    output logic [3:0][10:0] qw_head_length,
    output logic [3:0][11:0] qw_head_frame_id,
@@ -236,8 +236,8 @@ diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
          if (commit_queue[q]) begin
            write_pointer[q] <= next_address;
 diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
---- p0/tb/ufa_tb.sv	2026-12-30 01:36:18.958995159 +0000
-+++ p1/tb/ufa_tb.sv	2026-12-30 01:36:18.971143063 +0000
+--- p0/tb/ufa_tb.sv	2026-12-30 02:59:55.926159737 +0000
++++ p1/tb/ufa_tb.sv	2026-12-30 02:59:55.937272081 +0000
 @@ -204,7 +204,133 @@
      return (smallest == 0) ? 0 : smallest - 12;
    endfunction
@@ -477,8 +477,8 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
    // WATCHDOG
    initial begin
 diff -ruN p0/tb/ufa_tb_pkg.sv p1/tb/ufa_tb_pkg.sv
---- p0/tb/ufa_tb_pkg.sv	2026-12-30 01:36:18.959223677 +0000
-+++ p1/tb/ufa_tb_pkg.sv	2026-12-30 01:36:18.971738252 +0000
+--- p0/tb/ufa_tb_pkg.sv	2026-12-30 02:59:55.926287305 +0000
++++ p1/tb/ufa_tb_pkg.sv	2026-12-30 02:59:55.937633332 +0000
 @@ -7,7 +7,11 @@
    localparam int WINDOW_MAX     = 192;
    localparam int TB_STORE_WORDS = 1024;
@@ -510,7 +510,7 @@ diff -ruN p0/tb/ufa_tb_pkg.sv p1/tb/ufa_tb_pkg.sv
    endclass
 diff -ruN p0/tb/ufa_tb_revision_tests.svh p1/tb/ufa_tb_revision_tests.svh
 --- p0/tb/ufa_tb_revision_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ p1/tb/ufa_tb_revision_tests.svh	2026-12-30 01:36:18.971937027 +0000
++++ p1/tb/ufa_tb_revision_tests.svh	2026-12-30 02:59:55.937734257 +0000
 @@ -0,0 +1,299 @@
 +  // LATE CHANGES
 +  // 20-byte frames make 32-byte fragments, 20 to a 640-byte symbol and 7 to a 224-byte one.

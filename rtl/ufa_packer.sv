@@ -97,6 +97,14 @@ module ufa_packer
   assign grant_state  = sch_grant_profile ? cap_state1 : cap_state0;
   assign grant_bytes  = sch_grant_profile ? cap_bytes1 : cap_bytes0;
   assign grant_good   = grant_state == SLOT_VALID && sch_grant_count != 8'd0;
+
+  // Each slot's start space is formed from its registered capacity ahead of the profile select, so the grant's
+  // profile bit reaches P1's space register through the select alone (a port path with half the cycle).
+  logic [10:0] slot0_start_space;
+  logic [10:0] slot1_start_space;
+
+  assign slot0_start_space = {1'b0, cap_bytes0} - 11'd12;
+  assign slot1_start_space = {1'b0, cap_bytes1} - 11'd12;
   assign burst_end    = mod_valid && mod_ready && mod_eob;
 
   // A discarded grant keeps the unit busy for one cycle so that its pulse is cleared.
@@ -177,7 +185,7 @@ module ufa_packer
     .clk                 (gated_clk),
     .rst_n               (rst_n),
     .start               (grant_accept && grant_good),
-    .start_space         ({1'b0, grant_bytes} - 11'd12),
+    .start_space         (sch_grant_profile ? slot1_start_space : slot0_start_space),
     .start_count         (sch_grant_count),
     .qw_nonempty         (qw_nonempty),
     .qw_head_address     (qw_head_address),
