@@ -1,6 +1,6 @@
 diff -ruN p0/design.json p1/design.json
---- p0/design.json	2026-12-30 02:59:55.926606689 +0000
-+++ p1/design.json	2026-12-30 02:59:55.935835662 +0000
+--- p0/design.json	2026-12-30 03:49:16.716797567 +0000
++++ p1/design.json	2026-12-30 03:49:16.725964810 +0000
 @@ -77,12 +77,13 @@
        "+test=profiles",
        "+test=backpressure",
@@ -18,8 +18,8 @@ diff -ruN p0/design.json p1/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN p0/rtl/ufa.sv p1/rtl/ufa.sv
---- p0/rtl/ufa.sv	2026-12-30 02:59:55.924713057 +0000
-+++ p1/rtl/ufa.sv	2026-12-30 02:59:55.936109334 +0000
+--- p0/rtl/ufa.sv	2026-12-30 03:49:16.714052974 +0000
++++ p1/rtl/ufa.sv	2026-12-30 03:49:16.726424688 +0000
 @@ -79,6 +79,7 @@
    logic [3:0][10:0] qw_head_length;
    logic [3:0][11:0] qw_head_frame_id;
@@ -45,8 +45,8 @@ diff -ruN p0/rtl/ufa.sv p1/rtl/ufa.sv
      .qw_next_length          (qw_next_length),
      .qw_next_frame_id        (qw_next_frame_id),
 diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
---- p0/rtl/ufa_packer.sv	2026-12-30 02:59:55.925262050 +0000
-+++ p1/rtl/ufa_packer.sv	2026-12-30 02:59:55.936319219 +0000
+--- p0/rtl/ufa_packer.sv	2026-12-30 03:49:16.714711044 +0000
++++ p1/rtl/ufa_packer.sv	2026-12-30 03:49:16.726798813 +0000
 @@ -29,6 +29,7 @@
    input  logic [3:0][10:0] qw_head_length,
    input  logic [3:0][11:0] qw_head_frame_id,
@@ -64,8 +64,8 @@ diff -ruN p0/rtl/ufa_packer.sv p1/rtl/ufa_packer.sv
      .qw_next_length      (qw_next_length),
      .qw_next_frame_id    (qw_next_frame_id),
 diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
---- p0/rtl/ufa_packer_select.sv	2026-12-30 02:59:55.925430717 +0000
-+++ p1/rtl/ufa_packer_select.sv	2026-12-30 02:59:55.936546722 +0000
+--- p0/rtl/ufa_packer_select.sv	2026-12-30 03:49:16.715005190 +0000
++++ p1/rtl/ufa_packer_select.sv	2026-12-30 03:49:16.727221120 +0000
 @@ -16,6 +16,7 @@
    input  logic [3:0][10:0] qw_head_length,
    input  logic [3:0][11:0] qw_head_frame_id,
@@ -187,7 +187,7 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
        decision_valid  <= 1'b0;
        pk_alloc        <= 1'b0;
        pk_replay_take  <= 1'b0;
-@@ -420,6 +467,9 @@
+@@ -413,6 +460,9 @@
            offset[eval_queue]   <= eval_left == eval_length ? 11'd0 : eval_offset + eval_length;
            left[eval_queue]     <= eval_left - eval_length;
            fresh[eval_queue]    <= eval_left == eval_length;
@@ -198,8 +198,8 @@ diff -ruN p0/rtl/ufa_packer_select.sv p1/rtl/ufa_packer_select.sv
          if (take_replay || take_new) begin
            symbol_fresh <= 1'b0;
 diff -ruN p0/rtl/ufa_pkg.sv p1/rtl/ufa_pkg.sv
---- p0/rtl/ufa_pkg.sv	2026-12-30 02:59:55.925526176 +0000
-+++ p1/rtl/ufa_pkg.sv	2026-12-30 02:59:55.936786602 +0000
+--- p0/rtl/ufa_pkg.sv	2026-12-30 03:49:16.715101791 +0000
++++ p1/rtl/ufa_pkg.sv	2026-12-30 03:49:16.727733164 +0000
 @@ -65,6 +65,6 @@
    localparam logic [15:0] REG_FRAGMENTS   = 16'h0014;
    localparam logic [15:0] REG_GRANTS      = 16'h0015;
@@ -209,8 +209,8 @@ diff -ruN p0/rtl/ufa_pkg.sv p1/rtl/ufa_pkg.sv
  
  endpackage
 diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
---- p0/rtl/ufa_queue_writer.sv	2026-12-30 02:59:55.925564531 +0000
-+++ p1/rtl/ufa_queue_writer.sv	2026-12-30 02:59:55.936955733 +0000
+--- p0/rtl/ufa_queue_writer.sv	2026-12-30 03:49:16.715172695 +0000
++++ p1/rtl/ufa_queue_writer.sv	2026-12-30 03:49:16.728009033 +0000
 @@ -25,6 +25,7 @@
    output logic [3:0][10:0] qw_head_length,
    output logic [3:0][11:0] qw_head_frame_id,
@@ -236,8 +236,8 @@ diff -ruN p0/rtl/ufa_queue_writer.sv p1/rtl/ufa_queue_writer.sv
          if (commit_queue[q]) begin
            write_pointer[q] <= next_address;
 diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
---- p0/tb/ufa_tb.sv	2026-12-30 02:59:55.926159737 +0000
-+++ p1/tb/ufa_tb.sv	2026-12-30 02:59:55.937272081 +0000
+--- p0/tb/ufa_tb.sv	2026-12-30 03:49:16.716240404 +0000
++++ p1/tb/ufa_tb.sv	2026-12-30 03:49:16.728596329 +0000
 @@ -204,7 +204,133 @@
      return (smallest == 0) ? 0 : smallest - 12;
    endfunction
@@ -477,8 +477,8 @@ diff -ruN p0/tb/ufa_tb.sv p1/tb/ufa_tb.sv
    // WATCHDOG
    initial begin
 diff -ruN p0/tb/ufa_tb_pkg.sv p1/tb/ufa_tb_pkg.sv
---- p0/tb/ufa_tb_pkg.sv	2026-12-30 02:59:55.926287305 +0000
-+++ p1/tb/ufa_tb_pkg.sv	2026-12-30 02:59:55.937633332 +0000
+--- p0/tb/ufa_tb_pkg.sv	2026-12-30 03:49:16.716375374 +0000
++++ p1/tb/ufa_tb_pkg.sv	2026-12-30 03:49:16.729343536 +0000
 @@ -7,7 +7,11 @@
    localparam int WINDOW_MAX     = 192;
    localparam int TB_STORE_WORDS = 1024;
@@ -510,7 +510,7 @@ diff -ruN p0/tb/ufa_tb_pkg.sv p1/tb/ufa_tb_pkg.sv
    endclass
 diff -ruN p0/tb/ufa_tb_revision_tests.svh p1/tb/ufa_tb_revision_tests.svh
 --- p0/tb/ufa_tb_revision_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ p1/tb/ufa_tb_revision_tests.svh	2026-12-30 02:59:55.937734257 +0000
++++ p1/tb/ufa_tb_revision_tests.svh	2026-12-30 03:49:16.729522527 +0000
 @@ -0,0 +1,299 @@
 +  // LATE CHANGES
 +  // 20-byte frames make 32-byte fragments, 20 to a 640-byte symbol and 7 to a 224-byte one.

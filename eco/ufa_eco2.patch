@@ -1,6 +1,6 @@
 diff -ruN p1/design.json p2/design.json
---- p1/design.json	2026-12-30 02:59:55.935835662 +0000
-+++ p2/design.json	2026-12-30 02:59:55.945917532 +0000
+--- p1/design.json	2026-12-30 03:49:16.725964810 +0000
++++ p2/design.json	2026-12-30 03:49:16.741659813 +0000
 @@ -77,13 +77,13 @@
        "+test=profiles",
        "+test=backpressure",
@@ -18,8 +18,8 @@ diff -ruN p1/design.json p2/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN p1/rtl/ufa_packer_select.sv p2/rtl/ufa_packer_select.sv
---- p1/rtl/ufa_packer_select.sv	2026-12-30 02:59:55.936546722 +0000
-+++ p2/rtl/ufa_packer_select.sv	2026-12-30 02:59:55.946193853 +0000
+--- p1/rtl/ufa_packer_select.sv	2026-12-30 03:49:16.727221120 +0000
++++ p2/rtl/ufa_packer_select.sv	2026-12-30 03:49:16.742079974 +0000
 @@ -231,7 +231,7 @@
    assign replay_usable = rt_replay_valid && !(ignore_valid && rt_replay_sequence == ignore_sequence);
    assign replay_need   = signed'({1'b0, rt_replay_length});
@@ -30,8 +30,8 @@ diff -ruN p1/rtl/ufa_packer_select.sv p2/rtl/ufa_packer_select.sv
                                         && !(cap_state1 == SLOT_VALID && slot1_space >= replay_need);
  
 diff -ruN p1/rtl/ufa_pkg.sv p2/rtl/ufa_pkg.sv
---- p1/rtl/ufa_pkg.sv	2026-12-30 02:59:55.936786602 +0000
-+++ p2/rtl/ufa_pkg.sv	2026-12-30 02:59:55.946416253 +0000
+--- p1/rtl/ufa_pkg.sv	2026-12-30 03:49:16.727733164 +0000
++++ p2/rtl/ufa_pkg.sv	2026-12-30 03:49:16.742502610 +0000
 @@ -11,7 +11,7 @@
    localparam int MIN_CAPACITY    = 16;
    localparam int HEADER_BYTES    = 8;

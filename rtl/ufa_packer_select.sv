@@ -388,13 +388,6 @@ module ufa_packer_select
                          - {1'b0, frame_done && frame_done_queue == 2'(q)};
       end
 
-      if (start) begin
-        active        <= 1'b1;
-        symbol_fresh  <= 1'b1;
-        space         <= signed'({1'b0, start_space});
-        symbol_space  <= signed'({1'b0, start_space});
-        symbols_after <= start_count - 8'd1;
-      end
       // A pad of a whole symbol of under 24 bytes leaves the space as it was, so the evaluation
       // made in its commit cycle still holds and the next such pad commits at once. At one
       // decision every two cycles, 16-byte symbols only keep pace with the egress and leave no
@@ -432,6 +425,17 @@ module ufa_packer_select
             active <= 1'b0;
           end
         end
+      end
+
+      // A grant is taken only while no burst runs (sch_grant_ready is low from the handshake to the
+      // burst's last word), so a start never meets a commit. The start comes last, which puts the
+      // grant's port inputs on the last select of these registers.
+      if (start) begin
+        active        <= 1'b1;
+        symbol_fresh  <= 1'b1;
+        space         <= signed'({1'b0, start_space});
+        symbol_space  <= signed'({1'b0, start_space});
+        symbols_after <= start_count - 8'd1;
       end
     end
   end
