@@ -380,8 +380,11 @@ Surviving mutants
 =================
 
 Two of the twenty control mutants survive every bench run (run
-``outline_pass``, ``signoff run signoff/ufa.toml -j 6 --record`` at commit
-941375d: 30 of 30 caught in all, 18 of 20 in control). A third survivor of
+``opened_bench``, ``signoff run signoff/ufa.toml --only
+lock,design,bench,coverage,mutants -j 3`` at commit 35f4ca3: 30 of 30 caught
+in all, 18 of 20 in control, and the same on ``ufa_eco1``'s patched copy;
+runs ``lead_pass`` and ``outline_pass``, on the RTL before the last two
+mends, left the same two). A third survivor of
 the same draw, 108 (the ignore entry never set after a taken or dropped
 replay), is killed by the ``repairs`` phase ``short_replay_before_pad``. Each was built into a copy of the RTL
 and run through all bench runs, which gave cycle-identical ``mod_*``,
@@ -402,6 +405,25 @@ pass (commit 3b1cb80). The mutation checks of both revisions, whose draws hold
 the same two, catch both (``ufa_eco1``: ``signoff run
 signoff/ufa_eco1.toml --only mutants -j 4``, 30 of 30 and 18 of 20, with
 only 99 and 106 left).
+
+The mutation check of ``ufa_eco2`` on the RTL of commit 35f4ca3 (run
+``opened_bench``, ``signoff run signoff/ufa_eco2.toml --only
+lock,design,bench,mutants -j 2``) let a third through: survivor 29 of the
+whole draw, ``replay_now`` stuck at 0 in ``ufa_packer_select.sv``, which
+turns off the fetch stage's store read in a replay's commit cycle. On the
+base and on ``ufa_eco1`` the phase ``replay_after_split_among_8_byte_frames``
+kills it, since that read mends the gap it sweeps. ``ufa_eco2`` opens only
+where 24 bytes are left, so the short openings of a split at a symbol's end,
+which spend the lead in that phase, do not occur there. Scratch phases (not
+committed) on a Verilator build of ``ufa_eco2``'s patched copy with the
+mutant built in found no gap: the shape of that phase with 4-symbol grants,
+slots of 60 to 143 bytes, tails of 1 to 13 bytes, replays of 1 to 34 bytes
+and records 1 to 20 cycles after the grant (26,880 cases); the same with
+3-symbol grants and frames of 8, 9, 12 and 16 bytes (11,424 cases); and
+random batches of 1- to 40-byte frames, partly NACKed around grants of 2 to
+4 symbols (450 rounds). The mutant stays a survivor of ``ufa_eco2``. That
+the read cannot matter there is not shown: no argument was made beyond
+these probes.
 
 .. list-table::
    :header-rows: 1

@@ -839,21 +839,31 @@ at any byte offset in the frame is thus built from one read, and store reads do
 the same through the prefetch buffer.
 
 A new fragment's header is built in P1 from the decision, but a replay's
-header is its first store word. When P1 commits a replay while the fetch
-stage holds no job and no decision, the fetch stage takes the replay as its
-job in the commit cycle and registers the first store read then, a cycle
-before the decision arrives; the decision then continues the job, or is
-dropped when that read took every word. The replay's header item is thus
-aligned one cycle ahead of where a new fragment committed at the same edge
-has its first payload item, which comes a word after that fragment's
-header, so a replay needs no more decision lead than a new fragment. The
-case that needs it: openings of 8-byte frames of one queue wait for the pop
-(see Short frames) and only keep pace with the egress, so after the short
-openings of a split at a symbol's end the lead does not build up again, and
-a replay whose header shares a word with the trailer before it has no lead
-to spare. The ``repairs`` phase ``replay_after_split_among_8_byte_frames``
-sweeps that case. When the fetch stage still has a job at the commit, the
-replay's read follows that job's reads, as for a new fragment.
+header is its first store word. When P1 commits a replay after the burst's
+first opening, while the fetch stage holds no job and no decision, the fetch
+stage takes the replay as its job in the commit cycle and registers the first
+store read then, a cycle before the decision arrives; the decision then
+continues the job, or is dropped when that read took every word. The replay's
+header item is thus aligned one cycle ahead of where a new fragment committed
+at the same edge has its first payload item, which comes a word after that
+fragment's header, so inside a burst a replay needs no more decision lead
+than a new fragment. The case that needs it: openings of 8-byte frames of one
+queue wait for the pop (see Short frames) and only keep pace with the egress,
+so after the short openings of a split at a symbol's end the lead does not
+build up again, and a replay whose header shares a word with the trailer
+before it has no lead to spare. The ``repairs`` phase
+``replay_after_split_among_8_byte_frames`` sweeps that case.
+
+A replay that opens a burst is read in the cycle after its commit, as a new
+fragment is (see Grant latency). The first issue's wait for a second item
+gives the burst its cycle of lead only when the first item comes at the
+table's edge: a replay read in its commit cycle would send its header a cycle
+early while the openings after it keep P1's two-cycle rhythm, and before a
+short tail and 8-byte frames of one queue, which wait for the pop, the emit
+stage would run out of items. The ``repairs`` phase
+``replay_opening_burst_before_8_byte_frames`` sweeps that case. When the fetch
+stage still has a job at a replay's commit, the replay's read follows that
+job's reads, as for a new fragment.
 
 The requirement of one payload word a cycle plus one cycle per header is met
 with margin for frames of 8 bytes or more, since headers and trailers share
@@ -979,12 +989,10 @@ A new fragment decided in the same cycle as a dropped candidate reaches the
 same edges. When a release withdraws a fitting candidate in the cycle of
 P1's first commit, that commit takes the new fragment of the same
 evaluation, so it too is chosen at edge 2. A first fragment that is a
-replay is read from P1's commit cycle (see Throughput), one cycle ahead of
-the table, and the emit stage takes its header item in the cycle in which
-it is aligned; with the same one-cycle wait its first word is transferred
-at edge 9 and its first payload word at edge 10. Every first payload word
-thus comes at edge 11 at the latest, the specification's limit, with no
-margin for a new fragment. The ``workload`` run reports both latencies, and
+replay is read in the cycle after P1's commit (see Throughput): its first
+word, the header from its first store word, is transferred at edge 10 and its
+first payload word at edge 11, the table's edges. Every first payload word thus
+comes at edge 11 at the latest, the specification's limit, with no margin. The ``workload`` run reports both latencies, and
 ``grant_latency_cycles``, the figure held to the limit, is the largest
 first-payload-word latency.
 

@@ -2,11 +2,11 @@ RTL repairs after the netlist freeze
 ====================================
 
 Eight faults of the frozen RTL were found by running the specification's
-cases at the ports of all three revisions. Each was mended at its cause,
-and each has a phase of the bench run ``repairs``
-(tb/ufa_tb_repairs.svh) that failed before the mend and passes after it.
-The revision patches in eco/ were rebased in the same commits, so that
-``ufa_eco1`` and ``ufa_eco2`` carry every mend.
+cases at the ports of all three revisions, and a ninth came with the mend of
+the eighth. Each was mended at its cause, and each has a phase of the bench
+run ``repairs`` (tb/ufa_tb_repairs.svh) that failed before the mend and
+passes after it. The revision patches in eco/ were rebased in the same
+commits, so that ``ufa_eco1`` and ``ufa_eco2`` carry every mend.
 
 Faults and mends
 ----------------
@@ -72,6 +72,15 @@ Faults and mends
        the word of the trailer before it, after three.
      - The fetch stage reads a replay committed while it holds no job and
        no decision in the commit cycle (section below).
+   * - ``mod_valid`` gap in a burst that a replay opens before a cut tail
+       and 8-byte frames of one queue
+     - The mend above also read a replay that opens a burst in its commit
+       cycle. Its header went out a cycle early while the openings after it
+       kept P1's two-cycle rhythm, so the burst lost the lead that the first
+       issue's wait gives, and the emit stage ran out of items before the
+       8-byte frames, which wait for the pop.
+     - The read in the commit cycle waits until the burst's first opening
+       is committed (section below).
 
 Bench
 -----
@@ -193,16 +202,84 @@ on both. Commit 2d193d3 then moved one register's declaration ahead of its
 use, which the X check's strict reader required; the logic is the same,
 and the layout runs below use that commit.
 
-A replay that opens a burst is now read a cycle earlier: a scratch phase
-(not committed) of a 20- to 200-byte replay as the first fragment measured
-10 cycles to the first payload word after the mend and 11 before; new
-fragments stay at 11. Scratch phases that found no gap before or after the
-mend, so they do not tell the two apart: a replay as the first fragment
-followed by 8-byte and 8- to 30-byte frames (0 of 300 rounds, seeds 5 to
-8), and random NACKs at -2 to 14 cycles around grants of 2 to 4 symbols of
-40 to 200 bytes among frames of 8 to 90 bytes (0 of 400, seeds 6 to 8 and
-11). ``make short-frames`` is unchanged (45, 45, 30, 29, 11, 10 and 6 stall
-cycles at 1 to 7 bytes).
+With that mend a replay that opened a burst was read a cycle earlier: a
+scratch phase (not committed) of a 20- to 200-byte replay as the first
+fragment measured 10 cycles to the first payload word after it and 11
+before; new fragments stayed at 11. Scratch phases that found no gap before
+or after that mend, so they do not tell the two apart: a replay as the first
+fragment followed by 8-byte and 8- to 30-byte frames (0 of 300 rounds, seeds
+5 to 8), and random NACKs at -2 to 14 cycles around grants of 2 to 4 symbols
+of 40 to 200 bytes among frames of 8 to 90 bytes (0 of 400, seeds 6 to 8 and
+11). ``make short-frames`` was unchanged (45, 45, 30, 29, 11, 10 and 6 stall
+cycles at 1 to 7 bytes). The next section shows that reading a replay that
+opens a burst early was itself a fault.
+
+Replay opening a burst before 8-byte frames
+-------------------------------------------
+
+The case: slot 0 VALID at 84 to 172 bytes, slot 1 INVALID, ``TIMER`` at
+divider 4,096, timeout 15 and rtt 2. Queue 0 holds fragment R, the 1- or
+2-byte tail of frame P whose head filled one symbol, outstanding with the
+8-byte frame S after it; a record acknowledges P's head. Queue 3 holds the 1-
+or 2-byte tail of frame A, whose head filled one symbol, and six 8-byte
+frames. A record that NACKs R and acknowledges S is taken 9 to 15 cycles
+before a grant of three symbols, so the replay of R opens the burst, and A's
+tail and the six frames follow it. On the RTL of commit 2d193d3 a replay that opens the
+burst has its first payload word 10 cycles after the grant, a cycle ahead of
+a new fragment, and ``mod_valid`` falls for one cycle inside the burst.
+
+The cause: the read in the commit cycle (``direct`` in
+``ufa_packer_fetch``) was meant for a replay committed inside a burst when
+the lead has run out, but at a burst's first opening the fetch stage is
+always empty, so it took that opening too. The replay's header went out at
+edge 9 instead of 10, while the openings after it came at P1's two-cycle
+rhythm and A's tail and the 8-byte frames waited for their queue's pop, so
+the cycle of lead that the first issue's wait gives (``start_seen`` in
+``ufa_packer_emit``) was spent, and the emit stage ran out of items.
+
+The mend (commit 35f4ca3): ``ufa_packer_select`` keeps a flag ``opened``,
+cleared at the grant and set by the burst's first commit of a replay, a new
+fragment or a pad, and offers a replay to the fetch stage's read in its
+commit cycle only when it is set. A replay that opens a burst is thus read
+in the cycle after its commit, as before commit 9876f2d: header word at edge
+10, first payload word at edge 11. The same commit evaluates the fetch
+stage's issue logic twice, on the queue's head and on the replay read in its
+commit cycle, and picks the result with the direct-read flag last. This
+takes P1's commit off the address arithmetic, the worst path of run
+``lead_pass`` (``packer.decision_valid_reg`` to ``packer.st_address[5]_reg``,
+-0.212 ns). The logic is the same: ``eqy`` of ``ufa_packer_fetch`` against
+the version before that change (scratch script, the issue-stage nets and
+the direct flag left unmatched so that each partition runs from registers)
+proved 460 of 460 partitions, and the twelve bench runs print the same logs
+with either version. Synthesis gives 50,349 cells, 490 more than run
+``lead_pass``.
+
+The bench phase ``replay_opening_burst_before_8_byte_frames`` (commit
+649510b) sweeps slots of 84, 95, 105, 118, 132, 150 and 172 bytes, replays
+and tails of 1 and 2 bytes and records 9 to 15 cycles before the grant
+(196 cases), and fails on a gap inside the burst or a first payload word
+later than 11 cycles. Runs on Verilator builds of each level's patched copy
+(``+test=repairs``, seed 1):
+
+================================================ ============== ==============
+``replay_opening_burst_before_8_byte_frames``    RTL 2d193d3    RTL 35f4ca3
+================================================ ============== ==============
+``ufa``                                          147 of 196 gap 0 of 196
+``ufa_eco1``                                     147 of 196 gap 0 of 196
+``ufa_eco2``                                     147 of 196 gap 0 of 196
+first payload word, worst                        10 cycles      11 cycles
+================================================ ============== ==============
+
+The 147 are every case but a 2-byte replay with a 2-byte tail. The phase
+``replay_after_split_among_8_byte_frames`` passes 280 of 280 on every level
+both before and after, and the twelve bench runs pass on the base's build.
+A scratch variant of the phase (not committed) with the six frames of 1 to 8
+bytes and records 9, 12 and 15 cycles before the grant gapped, before and
+after the mend, in 84 and 84 of 84 cases with 1- to 3-byte frames, 84 and 72
+with 4- and 5-byte frames, 84 and 48 with 6-byte frames, 84 and 0 with
+7-byte frames, and 63 and 0 of 84 with 8-byte frames. Frames of 1 to 7 bytes
+back to back are the listed stall of short frames (doc/plan.rst, Short
+frames).
 
 Weaknesses found and not mended
 -------------------------------
@@ -213,16 +290,15 @@ Weaknesses found and not mended
   the reset value and the check reports an error, on the frozen and on the
   repaired RTL alike. The committed bench uses fixed two-flop delays and is
   not affected.
-- ``mod_valid`` can fall inside a burst of a 1- or 2-byte cut tail, a frame
-  of 1 to 7 bytes in the same queue and the replay of a 1- or 2-byte
-  fragment: a scratch phase of that shape (not committed, 300 rounds, seed
-  7) gapped in 2 of 132 rounds with a 1- to 7-byte frame after the mend of
-  commit 9876f2d and 7 of 132 before, and in 0 of 168 rounds with an 8-byte
-  frame both before and after. It belongs with the listed stall of short
-  frames (doc/plan.rst, Short frames). With 8-byte frames the gap is the
-  one that ``replay_after_split_among_8_byte_frames`` sweeps, which fails
-  before the mend above and passes after it; the scratch phase of this
-  entry's shape did not reach it either before or after.
+- ``mod_valid`` falls inside a burst of a 1- or 2-byte cut tail, frames of
+  1 to 6 bytes of one queue and the replay of a 1- or 2-byte fragment (the
+  scratch variant in the section above: 444 of 588 cases with 1- to 7-byte
+  frames after the mend of commit 35f4ca3). It belongs with the listed
+  stall of short frames (doc/plan.rst, Short frames), which no phase of the
+  sign-off runs covers. An earlier scratch phase, with the
+  replay later in the burst, gapped in 2 of 132 rounds with
+  a 1- to 7-byte frame after the mend of commit 9876f2d and in 0 of 168 with
+  an 8-byte frame; it was not run on commit 35f4ca3.
 - The bench counts cycles with ``mod_valid`` low inside a burst everywhere,
   but only the sustained workload and a few phases that measure the gap
   fail on them, so a gap elsewhere in the other runs passes.
@@ -597,3 +673,95 @@ survive there. ``signoff run signoff/ufa_eco1.toml --only mutants -j 4``
 on the same sources (commit 3b1cb80, separate output folder) reads 30 of 30
 and 18 of 20, also with only 99 and 106 left.
 
+
+Layout of the replay read in its commit cycle
+---------------------------------------------
+
+The mend was laid out in a new run of the base from an empty start, not by
+an ECO of the old routed database, so the tree holds no script or patch of
+such an ECO.
+
+The first run of the RTL of commit 2d193d3 (run ``lead_gated``, scripts of
+commit 2d193d3, ``make gds THREADS=8 POLISH_LAST=settle``) placed at
+-0.59 ns and read -1.094 ns after its clock tree. Its route stage stopped
+before detailed routing, as the stage does above 0.1 ns of setup: -0.700 ns
+after two repair passes on global routing, at the enable of a clock gate
+that synthesis had now put in front of the eight ``symbols_after`` flops of
+P1. The flops sit by the ``sch_`` pins on the west edge, 2 mm from their
+enable logic, and the enable comes from ``sch_grant_count`` after its input
+delay (4.3 ns) and from P1's commit; a gate needs it before its own clock,
+a tree level ahead of the flops'. Run ``outline_pass`` had the same flops
+ungated and met at the same stage. Commit af653f1 takes their enable apart
+before synthesis's clock-gate pass (165 gates instead of 166).
+
+Run ``lead_pass`` (scripts of commit af653f1, the same command) then went
+through:
+
+=================== ==========================================================
+stage               result
+=================== ==========================================================
+placement           +0.16 ns at slow with ideal clocks; 49,859 cells
+clock tree          +0.007 ns, hold +0.029 ns; largest clock net fanout 8;
+                    the clock-tree check on estimates 2.765 / 0.637 ns
+global route        -1.459 ns before repair, +0.033 ns after, -0.056 ns
+                    after the antenna diodes
+detailed route      0 violations
+routed ECO round    -0.578 ns on 107 endpoints on its extraction; 415 cells
+                    added, 15 moved; +0.116 ns on estimates, -0.212 ns on 7
+                    once routed; 6 slew and 11 load pins
+reroute, markers,   4 router markers cleared in one pass; settled with 0
+settle              antenna nets, 0 open nets, 0 markers
+sign-off            SIGNOFF OPEN, 26 groups pass; open slack (-0.212 ns),
+                    electrical (6 / 11 / 0 at slow) and clocks (6 pins,
+                    160.3 ps); power 21.33 mW
+=================== ==========================================================
+
+Its worst path is the one the mend added: from the decision register's
+valid flag through P1's commit into the fetch stage's read of a replay in
+its commit cycle. The project's checks on the final layout: clock tree
+3.154 / 0.915 ns (fail), scan shift 0 errors, no TopMetal2 shape, idle
+power 9.0%. ``.ci/run`` on a clean clone of commit e172b10 with an empty
+HOME passed in 13 min 47 s, beside the route stage of this run.
+
+``ufa_eco1`` was then laid out on this base (``make ufa_eco2-gds THREADS=8
+POLISH_LAST=settle``; its route stage added 748 cells, removed 480, moved 8
+and resized 15) and signed off with ``signoff run signoff/ufa_eco1.toml -j 6
+--record``, which wrote its figures to runs/signoff.csv: setup -1.461 ns,
+hold +0.020 ns, 756 cells disturbed. Its verdict and report, the layout of
+``ufa_eco2`` that had started on it and the build folder were lost with the
+machine before they were read.
+
+Layout of the mended RTL (runs ``opened_*``)
+--------------------------------------------
+
+The RTL of commit 35f4ca3 and the two same-logic changes after it were laid
+out from an empty build folder with ``make gds THREADS=12
+POLISH_LAST=settle`` (stage figures in runs/runs.csv). Three runs stopped
+at global route, where the route stage stops above 0.1 ns of setup, and
+each cause was read from its paths and mended before the next run:
+
+=================== ==========================================================
+run                 stop and mend
+=================== ==========================================================
+``opened_gated``    -0.350 ns: a gate and its copies shared one enable net
+                    driven by a nor3_1 (2.39 ns slew); commit ae4ff1b puts a
+                    buf_8 on each such net at the clock-tree stage
+``opened_enable``   -0.310 ns: ``sch_grant_profile`` to P1's ``space`` through
+                    the capacity select and the overhead subtraction; commit
+                    b3ce57c forms each slot's start space first
+``opened_spaced``   -0.475 ns: ``sch_grant_count`` to ``space`` through the
+                    start select and three commit selects; commit 03f0689
+                    applies P1's start last
+``opened_pass``     global route +0.017 ns after repair, detailed route 0
+                    violations; the routed ECO round read -0.023 ns on
+                    estimates and -0.720 ns once routed
+=================== ==========================================================
+
+``signoff run signoff/ufa.toml -j 10 --record`` on ``opened_pass``: SIGNOFF
+OPEN, 26 groups pass; setup -0.720 ns on 60 endpoints, hold +0.013 ns, 11
+slew and 17 load pins at slow, 2 clock pins at 162.9 ps; power 21.82 mW;
+bench 16 of 16, gate-level 24 of 24, mutants 30 of 30 and 18 of 20. This
+misses the -0.177 ns of run ``outline_pass``. The polish stage, the
+project's own checks and the views were not run on this layout, and
+neither revision was laid out on it. ``.ci/run`` on a clean clone of commit
+03f0689 with an empty HOME passed in 16 min 54 s.

@@ -135,3 +135,20 @@ lead_pass,af653f1,route,-0.056,-0.06,0.026,0,0,,"global route -1.459 before repa
 lead_pass,af653f1,eco,-0.212,-0.49,0.021,,0,,"on its extraction -0.578 on 107 endpoints before the round; 415 added, 15 moved; +0.116 on estimates, -0.212 on 7 once routed; 6 slew, 11 load pins"
 lead_pass,e172b10,signoff (settled route),-0.212,-0.49,0.021,,0,3793176,"SIGNOFF OPEN: 26 pass; open slack (7 endpoints, worst packer.decision_valid_reg to packer.st_address[5]_reg), electrical (6 slew, 11 load, 0 fanout at slow), clocks (6 pins, 160.3 ps); power 21.33 mW; mutants 30/30 and 18/20"
 lead_pass_eco1,e172b10,signoff (ECO 1),-1.461,,0.020,,,,"on ufa_eco1 of lead_pass (make ufa_eco2-gds THREADS=8 POLISH_LAST=settle, route stage 748 added, 480 removed, 8 moved, 15 resized); signoff run signoff/ufa_eco1.toml -j 6 --record wrote these figures to runs/signoff.csv (disturbed 756, power 21.36 mW, 49,698 synthesized cells); its verdict, report and build folder were lost with the machine before they were read"
+opened_gated,35f4ca3,place,-1.63,-13.26,-0.67,,,1857457,"RTL 35f4ca3 (no early read of a replay that opens a burst; issue stage picked last); make gds THREADS=12 POLISH_LAST=settle; 50,349 cells, 165 clock gates; ideal clocks; worst sch_grant_profile to packer.u_select.space[10] through a nor2b_1 on 0.10 pF"
+opened_gated,35f4ca3,cts,-0.319,-5.02,0.015,,,,"largest clock net fanout 8; registers 2.659 to 3.352 ns after trimming; worst the clock-gating checks of a gate and its copies on one enable (nor3_1 driving 7 gate pins, 2.39 ns slew), then space[*] from sch_grant_profile (-0.30)"
+opened_gated,35f4ca3,route (global),-0.350,-1.31,0.033,,,,"-0.808 before repair; stopped before detailed routing (limit 0.1 ns); fixed at ae4ff1b by a buf_8 on each enable shared by a gate and its copies (99 on this database, no enable under 0 ns on estimates)"
+opened_bench,35f4ca3,bench (base),,,,,,,"signoff run signoff/ufa.toml --only lock,design,bench,coverage,mutants -j 3: bench 16 of 16, coverage 99.88% lines and 99.42% branches, mutants 30 of 30 and 18 of 20 (survivors 99 and 106), 0 stall cycles, 11 cycles to the first payload word (first word 10)"
+opened_bench,35f4ca3,bench (ufa_eco1),,,,,,,"signoff run signoff/ufa_eco1.toml --only lock,design,bench,mutants -j 2: bench 16 of 16, mutants 30 of 30 and 18 of 20 (survivors 99 and 106), 0 stall cycles, 11 cycles"
+opened_enable,ae4ff1b,cts,-0.162,-0.60,0.015,,,,restarted from the clock tree (make gds THREADS=12 POLISH_LAST=settle) with a buf_8 on each enable shared by a gate and its copies (88); no clock-gate enable left under 0 ns
+opened_enable,ae4ff1b,route (global),-0.310,-1.04,0.037,,,,"-1.116 before repair; stopped before detailed routing (limit 0.1 ns); left packer.u_select.space[10] from sch_grant_profile at -0.31 ns, which no repair mended (same figure on a fresh global route of this database); fixed at b3ce57c by forming each slot's start space ahead of the profile select"
+opened_spaced,b3ce57c,place,-0.14,-0.65,-0.67,,,,"make gds THREADS=12 POLISH_LAST=settle from synthesis; 50,184 cells; ideal clocks; worst sch_grant_count[0] to packer.u_select.space[4]"
+opened_spaced,b3ce57c,cts,-0.655,-0.77,0.031,,,,"-0.033 after the tree's repairs, then -0.999 and -0.655 after the two rebuffer-chain removals (39 and 70 cells); largest clock net fanout 8"
+opened_spaced,b3ce57c,route (global),-0.475,-5.49,-0.059,,,,"-1.079 before repair; stopped before detailed routing; space[*] from sch_grant_count[0] through the start select and three commit selects (-0.38 on estimates), hold at fb0/fb1 write data; fixed at 03f0689 by applying P1's start last"
+opened_pass,03f0689,place,-0.34,-1.73,-0.67,,,,"make gds THREADS=12 POLISH_LAST=settle from synthesis, scripts ae4ff1b; 49,561 synthesized cells; ideal clocks; worst sch_grant_count[4] to packer.u_select.symbols_after[6]"
+opened_pass,03f0689,cts,0.013,0.00,0.030,,,,"70 shared enable buffers; -0.008 after the tree's repairs, +0.013 after one rebuffer-chain cell removed"
+opened_pass,03f0689,route,-0.010,-0.01,-0.002,0,0,,"global route -2.206 before repair, +0.017 after, -0.010 after antennas; detailed route 0 violations"
+opened_pass,03f0689,eco,-0.720,-7.28,-0.011,,,,"on its extraction -0.621 on 32 endpoints before the round; 505 added, 34 moved or resized; -0.023 on estimates, -0.720 on 44 once routed"
+opened_pass,03f0689,signoff (settled route),-0.720,-9.75,0.013,,0,,"signoff run signoff/ufa.toml -j 10 --record: SIGNOFF OPEN, 26 pass; open slack (60 endpoints, worst retransmit.ack_pipe.above_highest[30] to nack_bits[1]), electrical (11 slew, 17 load at slow), clocks (2 pins, 162.9 ps); power 21.82 mW; mutants 30/30 and 18/20; project checks not run"
+opened_bench,35f4ca3,bench (ufa_eco2),,,,,,,"signoff run signoff/ufa_eco2.toml --only lock,design,bench,mutants -j 2: bench 16 of 16, mutants 29 of 30 (survivor 29, replay_now stuck at 0) and 18 of 20 (99 and 106)"
+ci_opened,03f0689,ci,,,,,,,".ci/run on a clean clone with an empty HOME: passed, 16 min 54 s, beside the base's detailed route"

@@ -8,19 +8,19 @@ ufa,bench_idle_start_ns,243671
 ufa,bench_load_end_ns,243323
 ufa,bench_load_start_ns,176442
 ufa,bench_window_fragments,64
-ufa,cell_area_um2,1.02304e+06
+ufa,cell_area_um2,1.02988e+06
 ufa,core_area_um2,3.70887e+06
 ufa,die_area_um2,3.79318e+06
-ufa,excepted_endpoints,4970
+ufa,excepted_endpoints,4966
 ufa,exceptions,16
-ufa,hold_slack_ns,0.020822
+ufa,hold_slack_ns,0.012688
 ufa,max_delays_ns,8.695
 ufa,period_ns,8.695
-ufa,power_mw,21.326
-ufa,setup_slack_ns,-0.212016
-ufa,synth_cells,49851
-ufa,timed_endpoints,35780
-ufa,wire_length_um,3.51194e+06
+ufa,power_mw,21.819
+ufa,setup_slack_ns,-0.719665
+ufa,synth_cells,49561
+ufa,timed_endpoints,35817
+ufa,wire_length_um,3.76223e+06
 ufa_eco1,bench_burst_stall_cycles,0
 ufa_eco1,bench_cycles,28970
 ufa_eco1,bench_grant_first_word_cycles,10
